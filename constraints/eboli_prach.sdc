@@ -67,11 +67,12 @@ set_output_delay {*}$register -max 20.0 $apb_outputs
 # ----------------------------------------------------------------------------
 # South-west, scan ports
 # ----------------------------------------------------------------------------
-# Each chain stays in one clock domain. Chains 0 to 6 hold core flops, 7 to 9
-# sample flops, 10 fronthaul and 11 register flops.
+# Each chain stays in one clock domain. Chains 0 to 6 hold core flops, 7 to 13
+# sample flops, 14 fronthaul and 15 register flops.
 set chain_clock {core_clk core_clk core_clk core_clk core_clk core_clk core_clk
-                 smp_clk smp_clk smp_clk fh_clk pclk}
-for {set chain 0} {$chain < 12} {incr chain} {
+                 smp_clk  smp_clk  smp_clk  smp_clk  smp_clk  smp_clk  smp_clk
+                 fh_clk   pclk}
+for {set chain 0} {$chain < 16} {incr chain} {
     set tester [at_mean_arrival [lindex $chain_clock $chain]]
     set_input_delay  {*}$tester -min 0.0 [get_ports "scan_in\[$chain\]"]
     set_input_delay  {*}$tester -max 4.0 [get_ports "scan_in\[$chain\]"]

@@ -41,7 +41,7 @@ and 10.88 um inside the die's south-west corner.
                                                              bin_ready
    south              x 1,370 to 2,815             met2      pclk, apb_*
    south              x 200 to 1,100               met2      test_mode, scan_en,
-                                                             scan_in[11:0], scan_out[11:0]
+                                                             scan_in[15:0], scan_out[15:0]
    south-west corner  x 10 to 60, south edge       met2      core_clk, rst_n
    ================== ============================ ========= ===============================
 

@@ -61,8 +61,8 @@ signal is active high unless its name ends in ``_n``.
    apb_slverr     out   1     pclk      south             access refused
    test_mode      in    1     static    south             0 in functional mode
    scan_en        in    1     static    south             0 in functional mode
-   scan_in        in    12    shift     south             scan chain inputs
-   scan_out       out   12    shift     south             scan chain outputs
+   scan_in        in    16    shift     south             scan chain inputs
+   scan_out       out   16    shift     south             scan chain outputs
    ============== ===== ===== ========= ================= ==========================
 
 The test ports sit on the south edge to the west of the register pins.

@@ -1050,8 +1050,9 @@ adds to it.
 =======
 
 Scan uses mux-D flops with asynchronous reset. Each chain stays inside one
-clock domain, so no lockup latch is needed. The block has 12 chains, shared
-out as below in proportion to the expected flop counts, and each chain holds
+clock domain, so no lockup latch is needed. The block has 16 chains, shared
+out as below by the flop counts of the synthesized netlist (6,836 core,
+7,584 sample, 74 fronthaul and 230 register flops), and each chain holds
 at most 1,200 flops.
 
 .. table:: Scan chains
@@ -1060,13 +1061,14 @@ at most 1,200 flops.
    Chains     Domain     Clock      Capacity
    ========== ========== ========== ============
    0 to 6     core       core_clk   8,400 flops
-   7 to 9     sample     smp_clk    3,600 flops
-   10         fronthaul  fh_clk     1,200 flops
-   11         register   pclk       1,200 flops
+   7 to 13    sample     smp_clk    8,400 flops
+   14         fronthaul  fh_clk     1,200 flops
+   15         register   pclk       1,200 flops
    ========== ========== ========== ============
 
-The split is revised from the flop counts of the first synthesis, within
-the 12 ports. No chain ends on a synchronizer's first stage, so no scan
+The first plan had 12 chains for 10,600 flops. The pipelined netlist has
+14,724, which 12 chains of 1,200 cannot hold, so the ports were widened to
+16. No chain ends on a synchronizer's first stage, so no scan
 output follows a flop that samples another domain. Chains are stitched by
 location after placement. In shift mode ``test_mode`` and ``scan_en`` are
 1, all clocks run at 40 ns from the tester, the resets are held off and

@@ -32,8 +32,8 @@ module eboli_prach (
 
     input  wire        test_mode,
     input  wire        scan_en,
-    input  wire [11:0] scan_in,
-    output wire [11:0] scan_out
+    input  wire [15:0] scan_in,
+    output wire [15:0] scan_out
 );
 
 // ----------------------------------------------------------------------------
@@ -42,7 +42,7 @@ module eboli_prach (
 
 // The chains are stitched after placement. Until then the outputs are
 // tied low so that the RTL, the netlist and the abstract have one port list.
-assign scan_out = 12'd0;
+assign scan_out = 16'd0;
 
 wire unused_inputs = ^{scan_in, apb_prot};
 

@@ -124,8 +124,8 @@ module eboli_prach_tb;
     logic        apb_slverr;
     logic        test_mode  = 1'b0;
     logic        scan_en    = 1'b0;
-    logic [11:0] scan_in    = '0;
-    logic [11:0] scan_out;
+    logic [15:0] scan_in    = '0;
+    logic [15:0] scan_out;
 
     eboli_prach dut (
         .core_clk   (core_clk),
