@@ -21,8 +21,9 @@ OPENROAD  := openroad -no_init -exit
 SHELL     := /bin/bash
 SDC_FILES := constraints/func.sdc constraints/shift.sdc constraints/eboli_prach.sdc
 
-.PHONY: all synth floorplan place cts clock-insertion reports check ci-flow early ci bench model-check clean-flow FORCE
-all: place
+.PHONY: all synth floorplan place scan cts clock-insertion global-route detail-route eco final \
+        reports check ci-flow early ci bench model-check signoff signoff-own xstate clock-stop power-sources views clean-flow FORCE
+all: final
 
 # ----------------------------------------------------------------------------
 # Stage keys
@@ -81,13 +82,24 @@ $(BUILD)/place/key: $(BUILD)/floorplan/key FORCE
 	    || { tail -20 $(BUILD)/place/place.log; false; })
 
 # ----------------------------------------------------------------------------
-# Clock trees (trial stage, not yet part of CI)
+# Scan chains
+# ----------------------------------------------------------------------------
+scan: $(BUILD)/scan/key
+$(BUILD)/scan/key: $(BUILD)/place/key FORCE
+	$(call stage,$@,flow/scan.tcl flow/load.tcl $(SDC_FILES) \
+	    $(BUILD)/place/eboli_prach.odb,$(NUM_THREADS), \
+	    STAGE_DIR=$(BUILD)/scan PLACED_ODB=$(BUILD)/place/eboli_prach.odb \
+	    $(OPENROAD) flow/scan.tcl > $(BUILD)/scan/scan.log 2>&1 \
+	    || { tail -20 $(BUILD)/scan/scan.log; false; })
+
+# ----------------------------------------------------------------------------
+# Clock trees
 # ----------------------------------------------------------------------------
 cts: $(BUILD)/cts/key
-$(BUILD)/cts/key: $(BUILD)/place/key FORCE
+$(BUILD)/cts/key: $(BUILD)/scan/key FORCE
 	$(call stage,$@,flow/cts.tcl flow/load.tcl $(SDC_FILES) \
-	    $(BUILD)/place/eboli_prach.odb,$(NUM_THREADS), \
-	    STAGE_DIR=$(BUILD)/cts PLACED_ODB=$(BUILD)/place/eboli_prach.odb \
+	    $(BUILD)/scan/eboli_prach.odb,$(NUM_THREADS), \
+	    STAGE_DIR=$(BUILD)/cts PLACED_ODB=$(BUILD)/scan/eboli_prach.odb \
 	    $(OPENROAD) flow/cts.tcl > $(BUILD)/cts/cts.log 2>&1 \
 	    || { tail -20 $(BUILD)/cts/cts.log; false; })
 
@@ -95,42 +107,151 @@ clock-insertion: $(BUILD)/cts/key
 	INSERTION_ODB=$(BUILD)/cts/eboli_prach.odb $(OPENROAD) scripts/clock_insertion.tcl
 
 # ----------------------------------------------------------------------------
-# Reports and checks
+# Routing
+# ----------------------------------------------------------------------------
+global-route: $(BUILD)/global_route/key
+$(BUILD)/global_route/key: $(BUILD)/cts/key FORCE
+	$(call stage,$@,flow/global_route.tcl flow/load.tcl $(SDC_FILES) \
+	    $(BUILD)/cts/eboli_prach.odb,$(NUM_THREADS), \
+	    STAGE_DIR=$(BUILD)/global_route CTS_ODB=$(BUILD)/cts/eboli_prach.odb \
+	    $(OPENROAD) flow/global_route.tcl > $(BUILD)/global_route/global_route.log 2>&1 \
+	    || { tail -20 $(BUILD)/global_route/global_route.log; false; })
+
+detail-route: $(BUILD)/detail_route/key
+$(BUILD)/detail_route/key: $(BUILD)/global_route/key FORCE
+	$(call stage,$@,flow/detail_route.tcl flow/load.tcl $(SDC_FILES) \
+	    $(BUILD)/global_route/eboli_prach.odb $(BUILD)/global_route/eboli_prach.guide,$(NUM_THREADS), \
+	    STAGE_DIR=$(BUILD)/detail_route GLOBAL_ODB=$(BUILD)/global_route/eboli_prach.odb \
+	    GUIDE_FILE=$(BUILD)/global_route/eboli_prach.guide \
+	    $(OPENROAD) flow/detail_route.tcl > $(BUILD)/detail_route/detail_route.log 2>&1 \
+	    || { tail -20 $(BUILD)/detail_route/detail_route.log; false; })
+
+# ----------------------------------------------------------------------------
+# ECO on the routed database
+# ----------------------------------------------------------------------------
+eco: $(BUILD)/eco/key
+$(BUILD)/eco/key: $(BUILD)/detail_route/key FORCE
+	$(call stage,$@,flow/eco.tcl flow/load.tcl $(SDC_FILES) \
+	    $(BUILD)/detail_route/eboli_prach.odb,$(NUM_THREADS), \
+	    STAGE_DIR=$(BUILD)/eco ROUTED_ODB=$(BUILD)/detail_route/eboli_prach.odb \
+	    $(OPENROAD) flow/eco.tcl > $(BUILD)/eco/eco.log 2>&1 \
+	    || { tail -20 $(BUILD)/eco/eco.log; false; })
+
+# ----------------------------------------------------------------------------
+# Fill, final database and GDS
+# ----------------------------------------------------------------------------
+PLATFORM  := $(FLOW_HOME)/platforms/sky130hd
+CELL_GDS  := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+SRAM_GDS  := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM).gds
+GDS_LEFS  := $(PLATFORM)/lef/sky130_fd_sc_hd.tlef,$(PLATFORM)/lef/sky130_fd_sc_hd_merged.lef,$(abspath $(VIEWS_DIR))/$(SRAM).lef
+
+final: $(BUILD)/final/key
+$(BUILD)/final/key: $(BUILD)/eco/key FORCE
+	$(call stage,$@,flow/finish.tcl flow/load.tcl scripts/stream_gds.py \
+	    $(BUILD)/eco/eboli_prach.odb,, \
+	    STAGE_DIR=$(BUILD)/final ROUTED_ODB=$(BUILD)/eco/eboli_prach.odb \
+	    $(OPENROAD) flow/finish.tcl > $(BUILD)/final/finish.log 2>&1 \
+	    && klayout -b -r scripts/stream_gds.py -rd tech=$(PLATFORM)/sky130hd.lyt \
+	        -rd def_file=$(BUILD)/final/eboli_prach.def -rd gds=$(BUILD)/final/eboli_prach.gds \
+	        -rd lefs=$(GDS_LEFS) -rd layouts=$(CELL_GDS),$(SRAM_GDS) \
+	        > $(BUILD)/final/gds.log 2>&1 \
+	    || { tail -20 $(BUILD)/final/finish.log $(BUILD)/final/gds.log; false; })
+
+# ----------------------------------------------------------------------------
+# Reports and checks of the placed, stitched design
 # ----------------------------------------------------------------------------
 reports: $(BUILD)/reports/func.key $(BUILD)/reports/shift.key
-$(BUILD)/reports/%.key: $(BUILD)/place/key FORCE
+$(BUILD)/reports/%.key: $(BUILD)/scan/key FORCE
 	$(call stage,$@,flow/report.tcl flow/load.tcl $(SDC_FILES) \
-	    $(BUILD)/place/eboli_prach.odb,$*, \
-	    MODE=$* STAGE_DIR=$(BUILD)/reports PLACED_ODB=$(BUILD)/place/eboli_prach.odb \
+	    $(BUILD)/scan/eboli_prach.odb,$*, \
+	    MODE=$* STAGE_DIR=$(BUILD)/reports PLACED_ODB=$(BUILD)/scan/eboli_prach.odb \
 	    $(OPENROAD) flow/report.tcl > $(BUILD)/reports/$*.log 2>&1 \
 	    || { tail -20 $(BUILD)/reports/$*.log; false; })
 
 check: $(BUILD)/check/key
-$(BUILD)/check/key: $(BUILD)/place/key FORCE
-	$(call stage,$@,scripts/check_floorplan.tcl $(BUILD)/place/eboli_prach.odb,, \
-	    PLACED_ODB=$(BUILD)/place/eboli_prach.odb \
+$(BUILD)/check/key: $(BUILD)/scan/key FORCE
+	$(call stage,$@,scripts/check_floorplan.tcl scripts/check_scan.tcl $(BUILD)/scan/eboli_prach.odb,, \
+	    PLACED_ODB=$(BUILD)/scan/eboli_prach.odb SCAN_ODB=$(BUILD)/scan/eboli_prach.odb \
 	    $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/check/check.log 2>&1; \
-	    status=$$?; grep "^check" $(BUILD)/check/check.log; test $$status -eq 0)
+	    floorplan=$$?; \
+	    $(OPENROAD) scripts/check_scan.tcl >> $(BUILD)/check/check.log 2>&1; \
+	    scan=$$?; grep "^check" $(BUILD)/check/check.log; test $$floorplan -eq 0 -a $$scan -eq 0)
 
-ci-flow: place reports check
+ci-flow: scan reports check
 
-early: place
-	signoff run $(SIGNOFF) --early $(BUILD)/place/eboli_prach.odb --out build/signoff_early
+early: scan
+	signoff run $(SIGNOFF) --early $(BUILD)/scan/eboli_prach.odb --out build/signoff_early
 
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-# Bench and mutants first, since they fail fastest, then the model's own
-# check, the flow through placement with its checks, and the early sign-off
-# of the placed database.
+# Bench, coverage and mutants first, since they fail fastest, then the
+# model's own check, the flow through placement and scan stitching with its
+# checks, and the early sign-off of the placed database.
 bench:
-	signoff run $(SIGNOFF) --only lock,design,bench,mutants -j $(NUM_THREADS) --out build/signoff_bench
+	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants -j $(NUM_THREADS) --out build/signoff_bench
 
 model-check:
 	python3 model/check_float.py
 
 ci: bench model-check ci-flow early
 	@echo "ci: 5 passed, 0 failed"
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# The command's verdict and the project's own checks, each run to the end so
+# that every miss is listed. Results are gathered in build/signoff_own.
+FINAL     := $(BUILD)/final
+FINAL_V   := $(FINAL)/eboli_prach.v
+OWN       := build/signoff_own
+own_check  = { $(2) > $(OWN)/$(1).log 2>&1 && echo "$(1): pass" || echo "$(1): FAIL"; } | tee -a $(OWN)/summary.txt
+
+signoff-own: final
+	rm -rf $(OWN) && mkdir -p $(OWN)
+	$(call own_check,scan_shift,NETLIST=$(FINAL_V) CHAINS=$(BUILD)/scan/chains.txt OUT=$(OWN)/scan_shift scripts/scan_shift.sh)
+	$(call own_check,xstate,NETLIST=$(FINAL_V) OUT=$(OWN)/xstate scripts/xstate_sim.sh)
+	$(call own_check,clock_stop,NETLIST=$(FINAL_V) OUT=$(OWN)/clock_stop scripts/clock_stop_sim.sh)
+	$(call own_check,clock_insertion,INSERTION_ODB=$(FINAL)/eboli_prach.odb INSERTION_SPEF=$(BUILD)/eco/final.spef \
+	    $(OPENROAD) scripts/clock_insertion.tcl)
+	$(call own_check,utilization,PLACED_ODB=$(FINAL)/eboli_prach.odb $(OPENROAD) scripts/check_floorplan.tcl)
+
+# The netlist checks alone, on any netlist (default: the synthesized one)
+NETLIST ?= $(BUILD)/synth/eboli_prach.v
+
+xstate:
+	NETLIST=$(NETLIST) OUT=build/checks/xstate scripts/xstate_sim.sh
+
+clock-stop:
+	NETLIST=$(NETLIST) OUT=build/checks/clock_stop scripts/clock_stop_sim.sh
+
+signoff: final signoff-own
+	signoff run $(SIGNOFF) -j $(NUM_THREADS) --out build/signoff 2>&1 | tee build/signoff.log
+	@cat $(OWN)/summary.txt
+	@! grep -q FAIL $(OWN)/summary.txt && tail -1 build/signoff.log | grep -q "SIGNOFF PASS"
+
+# The IR check's feed points follow the grid, so they are written again
+# whenever the grid changes and the result is committed.
+power-sources: $(BUILD)/floorplan/key
+	SOURCE_ODB=$(BUILD)/floorplan/eboli_prach.odb SOURCES_TOML=signoff/power_sources.toml \
+	    $(OPENROAD) scripts/power_sources.tcl
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+HANDOFF := build/handoff
+handoff  = FINAL_ODB=$(FINAL)/eboli_prach.odb FINAL_SPEF=$(BUILD)/eco/final.spef HANDOFF_DIR=$(HANDOFF) \
+           $(OPENROAD) flow/handoff.tcl
+
+views: final
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+	cp $(FINAL)/eboli_prach.gds $(FINAL)/eboli_prach.v $(HANDOFF)/
+	cp $(BUILD)/scan/eboli_prach.v $(HANDOFF)/eboli_prach_scan.v
+	cp $(BUILD)/eco/final.spef $(HANDOFF)/eboli_prach.spef
+	$(handoff) > $(HANDOFF)/lef.log 2>&1
+	for corner in ss tt ff; do CORNER=$$corner $(handoff) > $(HANDOFF)/lib_$$corner.log 2>&1 || exit 1; done
+	for mode in func shift; do MODE=$$mode $(handoff) > $(HANDOFF)/sdc_$$mode.log 2>&1 || exit 1; done
+	ls -l $(HANDOFF)
 
 clean-flow:
 	rm -rf $(BUILD)

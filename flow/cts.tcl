@@ -18,68 +18,291 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
-# Clock trees
+# Test nets
 # ----------------------------------------------------------------------------
-# The SRAM clock pins are sinks of the core tree, which the builder balances
-# against the core flops.
-clock_tree_synthesis \
-    -root_buf sky130_fd_sc_hd__clkbuf_16 \
-    -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
-    -sink_clustering_enable \
-    -balance_levels
+# scan_en and test_mode reach every scan flop and synchronizer, but case
+# analysis holds them constant in both modes, so repair in placement left
+# them unbuffered (scan_en drove 10,899 pins). Released here, they get
+# buffer trees like any other net.
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+# ----------------------------------------------------------------------------
+# Sink latency
+# ----------------------------------------------------------------------------
+# Delay is aimed on nominal slow-corner delays, because the target is the
+# mean of early and late arrival. The SDC read later restores the derates.
+unset_timing_derate
+
+proc sink_pins {clock} {
+    return [all_registers -clock [get_clocks $clock] -clock_pins]
+}
+
+proc mean_latency {pins} {
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    }
+    return [expr {$total / [llength $pins]}]
+}
+
+# ----------------------------------------------------------------------------
+# Tree builder
+# ----------------------------------------------------------------------------
+# Each tree is built bottom up. The sinks are split by recursive bisection
+# along the longer side into groups of at most 32, and of at most 200 um
+# half-perimeter so that no leaf drives a long wire. Each group gets a
+# buffer at its centre, and the buffers' inputs are grouped again, six at
+# most, until one root is left. The trees then have four or five levels,
+# where the stock builder's binary tree took eight.
+set block   [ord::get_db_block]
+set microns [expr {double([$block getDbUnitsPerMicron])}]
+
+proc pin_location {pin} {
+    set term [sta::sta_to_db_pin $pin]
+    lassign [$term getAvgXY] found x y
+    if {!$found} {
+        set box [[$term getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    return [list [expr {$x / $::microns}] [expr {$y / $::microns}]]
+}
+
+proc bisect {items limit {span 1e9}} {
+    set xs [lmap item $items {lindex $item 1}]
+    set ys [lmap item $items {lindex $item 2}]
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $items] == 1 || ([llength $items] <= $limit && $width + $height <= $span)} {
+        return [list $items]
+    }
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -real -index $axis $items]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+                   [bisect [lrange $sorted $half end] $limit $span]]
+}
+
+proc driving_inst {pin} {
+    foreach term [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
+        if {[$term isOutputSignal]} {
+            return [$term getInst]
+        }
+    }
+    error "no driver found for [get_full_name $pin]"
+}
+
+proc build_tree {name pins leaf_size leaf_span fanout} {
+    set items [lmap pin $pins {concat [list $pin] [pin_location $pin]}]
+    set level 0
+    set limit $leaf_size
+    set span  $leaf_span
+    set cell  sky130_fd_sc_hd__clkbuf_16
+    while {1} {
+        set next {}
+        foreach group [bisect $items $limit $span] {
+            set x [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / [llength $group]}]
+            set y [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / [llength $group]}]
+            insert_buffer -load_pins [lmap item $group {lindex $item 0}] -buffer_cell $cell \
+                -location [list $x $y] -buffer_name ${name}_tree_$level -net_name ${name}_tree_$level
+            set buffer [driving_inst [lindex $group 0 0]]
+            lappend next [list [get_pins [$buffer getName]/A] $x $y]
+        }
+        puts [format "tree %-8s level %d: %4d buffers (%s)" $name $level [llength $next] $cell]
+        if {[llength $next] == 1} {
+            return [lindex $next 0]
+        }
+        set items $next
+        set limit $fanout
+        set span  1e9
+        incr level
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Delay cells
+# ----------------------------------------------------------------------------
+# Slow-corner delays of each cell driving one clkbuf_16 input nearby
+proc delay_cell {gap} {
+    if {$gap > 1.3} {
+        return sky130_fd_sc_hd__clkdlybuf4s50_2
+    } elseif {$gap > 0.7} {
+        return sky130_fd_sc_hd__clkdlybuf4s25_2
+    }
+    return sky130_fd_sc_hd__clkbuf_2
+}
+
+proc inst_location {inst} {
+    set box [$inst getBBox]
+    return [list [expr {[$box xMin] / $::microns}] [expr {[$box yMin] / $::microns}]]
+}
+
+# ----------------------------------------------------------------------------
+# Trees
+# ----------------------------------------------------------------------------
+# The core tree hangs from the root gate's output, the others from their
+# ports. SRAM clock pins are sinks like any flop.
+set gate ""
+foreach term [[$block findNet core_clk] getITerms] {
+    if {[string match *sdlclkp* [[[$term getInst] getMaster] getName]]} {
+        set gate [$term getInst]
+    }
+}
+set gated_net [[$gate findITerm GCLK] getNet]
+
+set control_pins {}
+foreach pin [get_pins -of_objects [get_nets core_clk] -filter "direction == input"] {
+    if {[get_full_name $pin] ne "[$gate getName]/CLK"} {
+        lappend control_pins $pin
+    }
+}
+
+set roots [dict create]
+dict set roots core_clk [build_tree core_clk \
+    [get_pins -of_objects [get_nets [$gated_net getName]] -filter "direction == input"] 32 200 6]
+foreach clock {smp_clk fh_clk pclk} {
+    dict set roots $clock [build_tree $clock \
+        [get_pins -of_objects [get_nets $clock] -filter "direction == input"] 32 200 6]
+}
+
+# ----------------------------------------------------------------------------
+# Core trunk
+# ----------------------------------------------------------------------------
+# The root gate stands at the corner pin, and the core tree's root about
+# 2.5 mm away. A chain of clkbuf_16 at even steps of at most 700 um carries
+# the gated clock between them. Each insertion takes the driver's side of
+# the net, so the tree's root stays on the gated net.
+lassign [dict get $roots core_clk] root_pin root_x root_y
+set gate_x [expr {[[$gate getBBox] xMin] / $microns}]
+set gate_y [expr {[[$gate getBBox] yMin] / $microns}]
+set trunk_length [expr {abs($root_x - $gate_x) + abs($root_y - $gate_y)}]
+set trunk_stages [expr {int(ceil($trunk_length / 700.0)) - 1}]
+for {set stage 0} {$stage < $trunk_stages} {incr stage} {
+    set fraction [expr {double($stage) / $trunk_stages}]
+    set x [expr {$gate_x + $fraction * ($root_x - $gate_x)}]
+    set y [expr {$gate_y + $fraction * ($root_y - $gate_y)}]
+    insert_buffer -net [get_nets [$gated_net getName]] -buffer_cell sky130_fd_sc_hd__clkbuf_16 \
+        -location [list $x $y] -buffer_name core_trunk_$stage -net_name core_trunk_$stage
+}
+puts [format "core trunk: %d clkbuf_16 over %.0f um from (%.0f, %.0f) to (%.0f, %.0f)" \
+    $trunk_stages $trunk_length $gate_x $gate_y $root_x $root_y]
+
+# ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+# The outside driver is a buf_4, which is slow on a wire of a millimetre, so
+# a clkbuf_16 at the pin drives the wire to a distant root.
+foreach clock {smp_clk fh_clk pclk} {
+    lassign [dict get $roots $clock] root_pin root_x root_y
+    lassign [inst_location [$block findBTerm $clock]] port_x port_y
+    if {abs($root_x - $port_x) + abs($root_y - $port_y) > 300} {
+        insert_buffer -net [get_nets $clock] -buffer_cell sky130_fd_sc_hd__clkbuf_16 \
+            -location [list $port_x $port_y] -buffer_name ${clock}_port_buffer -net_name ${clock}_port
+        puts [format "port buffer %s, root at %.0f um" $clock [expr {abs($root_x - $port_x) + abs($root_y - $port_y)}]]
+    }
+}
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+foreach clock {core_clk smp_clk fh_clk pclk} {
+    set pins [sink_pins $clock]
+    set latencies [lmap pin $pins {get_property $pin arrival_max_rise}]
+    puts [format "tree %-8s sinks %5d  mean %.3f  from %.3f to %.3f" $clock [llength $pins] \
+        [mean_latency $pins] [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies]]
+}
+
+# ----------------------------------------------------------------------------
+# Leaf balance
+# ----------------------------------------------------------------------------
+# Leaves at the end of a long branch arrive late. Every other leaf gets
+# delay cells at its input until it lies within the spread of the latest
+# one, which is the skew window less 0.1 ns for the spread inside a leaf.
+proc balance_leaves {clock spread} {
+    set leaves {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp "^${clock}_tree_0\\d+\$" [$inst getName]]} {
+            lappend leaves $inst
+        }
+    }
+    set padded 0
+    for {set round 0} {$round < 8} {incr round} {
+        set latencies {}
+        foreach leaf $leaves {
+            set loads [get_pins -of_objects [get_nets -of_objects [get_pins [$leaf getName]/X]] \
+                -filter "direction == input"]
+            lappend latencies [list $leaf [mean_latency $loads]]
+        }
+        set latest [tcl::mathfunc::max {*}[lmap item $latencies {lindex $item 1}]]
+        set changed 0
+        foreach item $latencies {
+            lassign $item leaf latency
+            set gap [expr {$latest - $spread - $latency}]
+            if {$gap <= 0} continue
+            insert_buffer -load_pins [get_pins [$leaf getName]/A] -buffer_cell [delay_cell $gap] \
+                -location [inst_location $leaf] -buffer_name ${clock}_leaf_delay -net_name ${clock}_leaf_delay
+            incr changed
+        }
+        incr padded $changed
+        if {!$changed} break
+    }
+    puts [format "leaf balance %-8s %4d leaves, latest %.3f, %4d delay cells" \
+        $clock [llength $leaves] $latest $padded]
+}
+
+balance_leaves core_clk 0.5
+balance_leaves smp_clk  0.4
+balance_leaves fh_clk   0.4
+balance_leaves pclk     0.4
+
+# ----------------------------------------------------------------------------
+# Control flops
+# ----------------------------------------------------------------------------
+# The flops on the ungated core clock sit beside the gate, about 3 ns ahead
+# of the gated sinks. Delay cells on their own clock pins bring them to the
+# core tree's mean, and a clkbuf_4 after the delay cells restores the edge.
+set mean [mean_latency [sink_pins core_clk]]
+for {set count 0} {$count < 20} {incr count} {
+    set gap [expr {$mean - [mean_latency $control_pins] - 0.25}]
+    if {$gap <= 0} break
+    insert_buffer -load_pins $control_pins -buffer_cell [delay_cell $gap] \
+        -location [inst_location $gate] -buffer_name core_control_delay -net_name core_control_delay
+}
+insert_buffer -load_pins $control_pins -buffer_cell sky130_fd_sc_hd__clkbuf_4 \
+    -location [inst_location $gate] -buffer_name core_control_driver -net_name core_control_clock
+puts [format "control flops: %d delay cells, %.3f against the mean %.3f" \
+    $count [mean_latency $control_pins] $mean]
 
 # ----------------------------------------------------------------------------
 # Root delay
 # ----------------------------------------------------------------------------
-# Delay is aimed on nominal slow-corner delays, because the target is the
-# mean of early and late arrival. The SDC read below restores the derates.
-unset_timing_derate
-
-proc mean_insertion {clock} {
-    set sinks [all_registers -clock [get_clocks $clock] -clock_pins]
-    set total 0.0
-    foreach pin $sinks {
-        set total [expr {$total + [get_property $pin arrival_max_rise]}]
-    }
-    return [expr {$total / [llength $sinks]}]
-}
-
-# The tree builder leaves the wire from each port to its root unbuffered,
-# and the core root gate and tree roots were placed 1 to 2 mm from their
-# ports. Driven by the port's buf_4, that wire alone took 2 ns of the core
-# insertion, so a clkbuf_16 at the port drives it instead. Delay cells go
-# between the port and that buffer.
+# Delay cells go between each port and its tree. For core_clk that is ahead
+# of the root gate, so the gated tree and the control flops move together.
 proc add_root_delay {clock target} {
-    set block    [ord::get_db_block]
-    set microns  [expr {double([$block getDbUnitsPerMicron])}]
-    set location {}
-    foreach coordinate [lrange [[$block findBTerm $clock] getFirstPinLocation] 1 2] {
-        lappend location [expr {$coordinate / $microns}]
-    }
-    set before [mean_insertion $clock]
-    insert_buffer -net [get_nets $clock] -buffer_cell sky130_fd_sc_hd__clkbuf_16 -location $location \
-        -buffer_name ${clock}_port_buffer
-    set buffered [mean_insertion $clock]
+    set location [inst_location [[ord::get_db_block] findBTerm $clock]]
+    set pins   [sink_pins $clock]
+    set before [mean_latency $pins]
     for {set count 0} {$count < 40} {incr count} {
-        set short [expr {$target - [mean_insertion $clock]}]
-        if {$short < 0.15} break
-        if {$short > 1.0} {
-            set cell sky130_fd_sc_hd__clkdlybuf4s50_2
-        } else {
-            set cell sky130_fd_sc_hd__clkbuf_2
-        }
-        insert_buffer -net [get_nets $clock] -buffer_cell $cell -location $location \
-            -buffer_name ${clock}_root_delay_$count
+        set short [expr {$target - [mean_latency $pins]}]
+        if {$short < 0.1} break
+        insert_buffer -net [get_nets $clock] -buffer_cell [delay_cell $short] -location $location \
+            -buffer_name ${clock}_root_delay -net_name ${clock}_root_delay
     }
-    puts [format "root delay %-8s insertion %.3f, port buffer %.3f, %2d cells %.3f ns (target %.1f)" \
-        $clock $before $buffered $count [mean_insertion $clock] $target]
+    puts [format "root delay %-8s insertion %.3f, %2d cells, %.3f ns (target %.1f)" \
+        $clock $before $count [mean_latency $pins] $target]
 }
 
 add_root_delay core_clk 4.0
 foreach clock {smp_clk fh_clk pclk} {
     add_root_delay $clock 3.0
+}
+
+foreach clock {core_clk smp_clk fh_clk pclk} {
+    set pins [sink_pins $clock]
+    set latencies [lmap pin $pins {get_property $pin arrival_max_rise}]
+    puts [format "built %-8s sinks %5d  mean %.3f  from %.3f to %.3f" $clock [llength $pins] \
+        [mean_latency $pins] [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies]]
 }
 
 # ----------------------------------------------------------------------------

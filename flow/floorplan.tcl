@@ -177,14 +177,14 @@ place_pins -hor_layers met3 -ver_layers met2 -min_distance 2
 # ----------------------------------------------------------------------------
 # Scan flops
 # ----------------------------------------------------------------------------
-# Every flop becomes its scan twin (dfrtp to sdfrtp and so on). SCE follows
-# scan_en, and SCD takes the flop's own Q until the chains are stitched after
-# placement, so shift mode holds each flop's state.
+# Every flop becomes its scan twin (dfrtp to sdfrtp, edfxtp to sedfxtp and so
+# on). SCE follows scan_en, and SCD takes the flop's own Q until the chains
+# are stitched after placement, so shift mode holds each flop's state.
 set scan_enable [$block findNet scan_en]
 set swapped 0
 foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
-    if {![regexp {^sky130_fd_sc_hd__(df[a-z]+_[0-9]+)$} $master_name -> base]} continue
+    if {![regexp {^sky130_fd_sc_hd__(e?df[a-z]+_[0-9]+)$} $master_name -> base]} continue
     set twin [[ord::get_db] findMaster sky130_fd_sc_hd__s$base]
     if {$twin eq "NULL"} {
         error "$master_name has no scan twin"

@@ -20,6 +20,137 @@ set_global_routing_layer_adjustment met1-met4 0.3
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # ----------------------------------------------------------------------------
+# Root gate and its control at the corner
+# ----------------------------------------------------------------------------
+# Every cell on the ungated core clock (the root gate, the core reset
+# synchronizer and the gate control flops) is fixed beside the core_clk pin
+# before global placement. Left free, the placer pulled the gate 1.5 mm into
+# the core, towards the cells its enable logic reads.
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+
+set corner_cells {}
+foreach term [[$block findNet core_clk] getITerms] {
+    set inst [$term getInst]
+    if {[string match *sdlclkp* [[$inst getMaster] getName]]} {
+        set corner_cells [linsert $corner_cells 0 $inst]
+    } else {
+        lappend corner_cells $inst
+    }
+}
+
+set corner_rows {}
+foreach row [$block getRows] {
+    set origin [$row getOrigin]
+    if {[lindex $origin 1] < [$core yMin] + 4 * 2720} {
+        lappend corner_rows [list [lindex $origin 1] $row]
+    }
+}
+set corner_rows [lsort -integer -index 0 $corner_rows]
+
+# Taps already stand in these rows, so each cell takes the next free span
+set taken {}
+foreach inst [$block getInsts] {
+    if {![$inst isPlaced]} continue
+    set box [$inst getBBox]
+    if {[$box yMin] < [$core yMin] + 4 * 2720 && [$box xMin] < [$core xMin] + 200 * $units} {
+        lappend taken [list [$box yMin] [$box xMin] [$box xMax]]
+    }
+}
+
+set site_step 460
+set gap [expr {2 * $site_step}]
+set row_index 0
+set x [expr {[$core xMin] + 20 * $units}]
+foreach inst $corner_cells {
+    set width [[$inst getMaster] getWidth]
+    set clear 0
+    while {!$clear} {
+        lassign [lindex $corner_rows $row_index] y row
+        set clear 1
+        foreach span $taken {
+            lassign $span span_y span_x0 span_x1
+            if {$span_y == $y && $x < $span_x1 + $gap && $x + $width + $gap > $span_x0} {
+                set x [expr {$span_x1 + $gap}]
+                set clear 0
+            }
+        }
+        if {$x + $width > [$core xMin] + 120 * $units} {
+            incr row_index
+            set x [expr {[$core xMin] + 20 * $units}]
+            set clear 0
+        }
+    }
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    lappend taken [list $y $x [expr {$x + $width}]]
+    puts [format "corner %-48s %8.2f %8.2f" [$inst getName] [expr {double($x) / $units}] [expr {double($y) / $units}]]
+    set x [expr {$x + $width + $gap}]
+}
+
+# ----------------------------------------------------------------------------
+# Sample domain in the west strip
+# ----------------------------------------------------------------------------
+# The capture column stands between the west pins and the rest of the core,
+# with 60 um channels between its banks. Left free, the placer spread the
+# sample chain up to 1.9 mm east, towards its configuration registers, and
+# several thousand of its nets had to cross the column, which the global
+# router could not fit. Every cell whose output reaches only sample-domain
+# flops is therefore held in the strip west of the column. The region is
+# inclusive, so repair buffers may stand in it as well.
+set sample_flops [dict create]
+foreach term [[$block findNet smp_clk] getITerms] {
+    dict set sample_flops [[$term getInst] getName] 1
+}
+
+set reach [dict create]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] && ![$master isBlock]} continue
+    set clock [expr {[dict exists $sample_flops [$inst getName]] ? "smp" : "other"}]
+    set queue {}
+    foreach term [$inst getITerms] {
+        if {![$term isInputSignal] || [$term getNet] eq "NULL"} continue
+        if {[[$term getMTerm] getName] in {CLK SCE SCD RESET_B SET_B clk0 clk1}} continue
+        lappend queue [$term getNet]
+    }
+    while {[llength $queue]} {
+        set net [lindex $queue end]
+        set queue [lrange $queue 0 end-1]
+        foreach term [$net getITerms] {
+            if {![$term isOutputSignal]} continue
+            set driver [$term getInst]
+            if {[[$driver getMaster] isSequential] || [[$driver getMaster] isBlock]} continue
+            set name [$driver getName]
+            if {[dict exists $reach $name] && $clock in [dict get $reach $name]} continue
+            dict lappend reach $name $clock
+            foreach input [$driver getITerms] {
+                if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                    lappend queue [$input getNet]
+                }
+            }
+        }
+    }
+}
+
+set region [odb::dbRegion_create $block sample_strip]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [$core xMin] [expr {[$core yMin] + 30 * $units}] \
+    [expr {[$core xMin] + 444 * $units}] [$core yMax]
+set group [odb::dbGroup_create $region sample_logic]
+set members 0
+foreach name [concat [dict keys $sample_flops] [dict keys $reach]] {
+    if {[dict exists $reach $name] && [dict get $reach $name] ne "smp"} continue
+    set inst [$block findInst $name]
+    if {![[$inst getMaster] isSequential] && ![dict exists $reach $name]} continue
+    $group addInst $inst
+    incr members
+}
+puts "sample strip: $members cells"
+
+# ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
 # Cells take a fifth of the free area, so a local density of 0.55 lets each
@@ -40,6 +171,15 @@ report_design_area
 # ----------------------------------------------------------------------------
 # Detailed placement
 # ----------------------------------------------------------------------------
+# The detailed placer crashed in its padding check with the region in place
+# (signal 11 in dpl::PlacementDRC::checkPadding). Global placement has put
+# the sample cells in the strip by then, so the region is removed first.
+write_db $stage_dir/global.odb
+foreach inst [$group getInsts] {
+    $group removeInst $inst
+}
+odb::dbGroup_destroy $group
+odb::dbRegion_destroy $region
 detailed_placement
 optimize_mirroring
 check_placement -verbose

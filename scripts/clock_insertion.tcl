@@ -46,8 +46,13 @@ read_liberty $::env(VIEWS_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8.lib
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 read_sdc constraints/eboli_prach.sdc
-source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
-estimate_parasitics -placement
+# Extracted parasitics where the layout is routed, else placement estimates
+if {[info exists ::env(INSERTION_SPEF)]} {
+    read_spef $::env(INSERTION_SPEF)
+} else {
+    source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+    estimate_parasitics -placement
+}
 
 # ----------------------------------------------------------------------------
 # Measure

@@ -2,7 +2,7 @@
 # eboli_prach.toml  Sign-off configuration of the flat block
 # ----------------------------------------------------------------------------
 
-include = "signoff/eboli_prach.limits.toml"
+include = ["signoff/eboli_prach.limits.toml", "signoff/power_sources.toml"]
 design  = "design.json"
 
 # ----------------------------------------------------------------------------

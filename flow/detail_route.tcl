@@ -1,0 +1,30 @@
+# ----------------------------------------------------------------------------
+# detail_route.tcl  Detailed routing on met1 to met4
+# ----------------------------------------------------------------------------
+
+source flow/load.tcl
+set stage_dir $::env(STAGE_DIR)
+
+read_db $::env(GLOBAL_ODB)
+read_guides $::env(GUIDE_FILE)
+set ::clock_tree_built 1
+read_mode_sdc func
+source $platform/setRC.tcl
+set_routing_layers -signal met1-met4 -clock met3-met4
+
+# ----------------------------------------------------------------------------
+# Detailed routing
+# ----------------------------------------------------------------------------
+detailed_route \
+    -bottom_routing_layer met1 \
+    -top_routing_layer met4 \
+    -droute_end_iter 64 \
+    -output_drc $stage_dir/drc.rpt \
+    -verbose 1
+
+check_antennas -report_file $stage_dir/antenna.rpt
+
+# ----------------------------------------------------------------------------
+# Write
+# ----------------------------------------------------------------------------
+write_db $stage_dir/eboli_prach.odb

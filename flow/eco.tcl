@@ -1,0 +1,104 @@
+# ----------------------------------------------------------------------------
+# eco.tcl  Repair of the last violations on the routed database
+# ----------------------------------------------------------------------------
+
+source flow/load.tcl
+set stage_dir $::env(STAGE_DIR)
+
+read_db $::env(ROUTED_ODB)
+set ::clock_tree_built 1
+read_mode_sdc func
+source $platform/setRC.tcl
+set_dont_use {*lpflow* *probe* sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal*}
+set_routing_layers -signal met1-met4 -clock met3-met4
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# ----------------------------------------------------------------------------
+# Extracted parasitics
+# ----------------------------------------------------------------------------
+proc extract {name} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+    write_spef $::stage_dir/$name.spef
+    foreach corner {ss ff} {
+        read_spef -corner $corner $::stage_dir/$name.spef
+    }
+}
+
+proc violations {} {
+    set setup [sta::worst_slack_cmd max]
+    set hold  [sta::worst_slack_cmd min]
+    utl::teeStringBegin
+    check_antennas
+    set antenna_report [utl::teeStringEnd]
+    set antennas 0
+    regexp {Found (\d+) net violations} $antenna_report -> antennas
+    set slew [sta::max_slew_violation_count]
+    set cap  [sta::max_capacitance_violation_count]
+    puts [format "eco figures: setup %.3f ns, hold %.3f ns, slew %d, capacitance %d, antenna nets %d" \
+        [expr {$setup * 1e9}] [expr {$hold * 1e9}] $slew $cap $antennas]
+    return [list $setup $hold $slew $cap $antennas]
+}
+
+extract routed
+set last_spef routed
+lassign [violations] setup hold slew cap antennas
+
+# ----------------------------------------------------------------------------
+# One round of repair
+# ----------------------------------------------------------------------------
+# New and resized cells alone may move, so every placed cell is locked
+# around the legalization and released after it.
+if {$setup < 0 || $hold < 0 || $slew || $cap || $antennas} {
+    set block [ord::get_db_block]
+    set before [dict create]
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [$inst getMaster]
+    }
+
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -repair_tns 100
+    repair_timing -hold -hold_margin 0.02
+
+    set changed {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [$inst getMaster]} {
+            if {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+            }
+        } else {
+            lappend changed $inst
+        }
+    }
+    detailed_placement
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+    foreach inst $changed {
+        foreach term [$inst getITerms] {
+            set net [$term getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+    }
+    global_route -end_incremental
+    repair_antennas -iterations 5 -ratio_margin 30
+    detailed_route -bottom_routing_layer met1 -top_routing_layer met4 \
+        -output_drc $stage_dir/drc.rpt -verbose 1
+    puts "eco: [llength $changed] new or resized cells"
+
+    extract eco
+    set last_spef eco
+    violations
+}
+
+# ----------------------------------------------------------------------------
+# Write
+# ----------------------------------------------------------------------------
+write_db $stage_dir/eboli_prach.odb
+file copy -force $stage_dir/$last_spef.spef $stage_dir/final.spef

@@ -1,0 +1,61 @@
+# ----------------------------------------------------------------------------
+# global_route.tcl  Global routing, repair on routed estimates, antennas
+# ----------------------------------------------------------------------------
+
+source flow/load.tcl
+set stage_dir $::env(STAGE_DIR)
+
+read_db $::env(CTS_ODB)
+set ::clock_tree_built 1
+read_mode_sdc func
+source $platform/setRC.tcl
+
+# ----------------------------------------------------------------------------
+# Settings
+# ----------------------------------------------------------------------------
+# Lower layers keep more room back for the detailed router, because cell
+# pins and the SRAM pin edges crowd met1 and met2.
+set_dont_use {*lpflow* *probe* sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal*}
+set_routing_layers -signal met1-met4 -clock met3-met4
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.15
+set_global_routing_layer_adjustment met4 0.15
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# ----------------------------------------------------------------------------
+# Global routing
+# ----------------------------------------------------------------------------
+global_route -congestion_iterations 50 -allow_congestion -verbose \
+    -congestion_report_file $stage_dir/congestion_first.rpt
+
+# ----------------------------------------------------------------------------
+# Repair on routed estimates
+# ----------------------------------------------------------------------------
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 0.05
+detailed_placement
+global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+# The SRAM view used here gives each input an antenna gate area, so nets
+# into the macros are judged as well.
+repair_antennas -iterations 5 -ratio_margin 30
+check_antennas -report_file $stage_dir/antenna.rpt
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Write
+# ----------------------------------------------------------------------------
+write_db $stage_dir/eboli_prach.odb
+write_guides $stage_dir/eboli_prach.guide
+estimate_parasitics -global_routing
+report_worst_slack -max -corner ss -digits 3
+report_worst_slack -min -corner ff -digits 3
+report_tns -digits 3
+report_design_area
