@@ -209,7 +209,7 @@ own_check  = { $(2) > $(OWN)/$(1).log 2>&1 && echo "$(1): pass" || echo "$(1): F
 
 signoff-own: final
 	rm -rf $(OWN) && mkdir -p $(OWN)
-	$(call own_check,scan_shift,NETLIST=$(FINAL_V) CHAINS=$(BUILD)/scan/chains.txt OUT=$(OWN)/scan_shift scripts/scan_shift.sh)
+	$(call own_check,scan_shift,NETLIST=$(FINAL_V) CHAINS=$(BUILD)/scan/chains.txt WORK=$(OWN)/scan_shift scripts/scan_shift.sh)
 	$(call own_check,xstate,NETLIST=$(FINAL_V) OUT=$(OWN)/xstate scripts/xstate_sim.sh)
 	$(call own_check,clock_stop,NETLIST=$(FINAL_V) OUT=$(OWN)/clock_stop scripts/clock_stop_sim.sh)
 	$(call own_check,clock_insertion,INSERTION_ODB=$(FINAL)/eboli_prach.odb INSERTION_SPEF=$(BUILD)/eco/final.spef \

@@ -318,7 +318,11 @@ estimate_parasitics -placement
 # Timing repair
 # ----------------------------------------------------------------------------
 repair_timing -setup -repair_tns 100
+# scan_en is released for hold repair, so the shift links from each Q to
+# the next SCD are repaired as well
+unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 0.05
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 optimize_mirroring
 check_placement -verbose

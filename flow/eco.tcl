@@ -27,7 +27,9 @@ proc extract {name} {
 
 proc violations {} {
     set setup [sta::worst_slack_cmd max]
+    unset_case_analysis [get_ports scan_en]
     set hold  [sta::worst_slack_cmd min]
+    set_case_analysis 0 [get_ports scan_en]
     utl::teeStringBegin
     check_antennas
     set antenna_report [utl::teeStringEnd]
@@ -59,7 +61,11 @@ if {$setup < 0 || $hold < 0 || $slew || $cap || $antennas} {
     global_route -start_incremental
     repair_design
     repair_timing -setup -repair_tns 100
+    # scan_en is released for hold repair, so the shift links from each Q to
+    # the next SCD are repaired as well
+    unset_case_analysis [get_ports scan_en]
     repair_timing -hold -hold_margin 0.02
+    set_case_analysis 0 [get_ports scan_en]
 
     set changed {}
     foreach inst [$block getInsts] {

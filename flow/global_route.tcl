@@ -36,7 +36,11 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -repair_tns 100
+# scan_en is released for hold repair, so the shift links from each Q to
+# the next SCD are repaired as well
+unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 0.05
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt
 
