@@ -576,6 +576,35 @@ therefore arrive within one launch period, and a reader never sees a code
 more than one step from a real one. The raw ``rst_n`` is bounded at 12 ns
 to each synchronizer. There are no blanket false paths.
 
+6.4 Clock trees
+---------------
+
+The trees are built by the flow's own script rather than the stock tree
+builder, whose binary trees took eight levels of clkbuf_16 below the root
+gate. Each tree is built bottom up. The sinks (flop clock pins and SRAM
+clock pins) are split by recursive bisection into leaves of at most 32
+sinks and 200 um half-perimeter, each driven by a clkbuf_16 at its centre.
+The leaf inputs are grouped again, six at most, until one root is left, so
+every tree has four or five levels.
+
+The core tree hangs from the root gate through a trunk of clkbuf_16 at
+steps of at most 1,700 um from the corner to the root. The sample, fronthaul
+and register trees hang from their ports, with a clkbuf_16 at the pin when
+the root is more than 300 um away. After the trees are built, leaves that
+arrive early get delay cells at their inputs until every leaf lies within
+the skew window less 0.1 ns of the latest one. The eleven flops on the
+ungated core clock get delay cells and a clkbuf_4 on their own clock pins
+to meet the core mean, and delay cells at the root bring each tree to its
+insertion target where the tree alone is faster.
+
+The core target of 4.0 ns is close to what the floorplan allows. The
+farthest core sinks lie about 5.8 mm of routing from the corner pin, and a
+chain of clkbuf_16 covers about 1.9 mm per nanosecond at the slow corner,
+so a tree that reaches them in 4.0 ns needs every stage on the path to the
+far corner to carry the clock forward. A balanced tree with its root at the
+centre of the core logic does not, because the clock first travels to the
+centre.
+
 7 Resets
 ========
 
@@ -955,6 +984,16 @@ flow, with coordinates from the core's south-west corner.
                                               reset synchronizers
    ================= ======================== ============================================
 
+Only the west strip and the corner are enforced. Every cell whose output
+reaches sample-domain flops alone (41,463 cells, 0.43 mm2) is held in the
+strip x 0 to 444 um, above y 30 um, by an inclusive region during global
+placement. Without it the placer drew much of the sample chain towards its
+configuration registers in the south band, and several thousand nets then
+had to cross the capture column through its 60 um channels. The root gate
+and the eleven flops on the ungated core clock are fixed beside the
+core_clk pin before global placement. The other regions follow from the
+macros and the pins.
+
 The macros stand at the positions below (lower-left corners from the
 core's origin). The floorplan script then snaps each one to the site grid
 and raises it until its top edge lies 0.8 um above a line of the 6.9 um
@@ -1070,7 +1109,11 @@ The first plan had 12 chains for 10,600 flops. The pipelined netlist has
 14,724, which 12 chains of 1,200 cannot hold, so the ports were widened to
 16. No chain ends on a synchronizer's first stage, so no scan
 output follows a flop that samples another domain. Chains are stitched by
-location after placement. In shift mode ``test_mode`` and ``scan_en`` are
+location after placement. Each domain is cut into one vertical strip per
+chain with equal flop counts, each strip is walked along a Hilbert curve
+from its south-west to its south-east corner, and crossed links are then
+undone. On the first stitched placement this took 19% less scan wire than
+a serpentine. In shift mode ``test_mode`` and ``scan_en`` are
 1, all clocks run at 40 ns from the tester, the resets are held off and
 the root gate is open. The scan ports have 4.0 ns input and output budgets
 on their chain's clock. A shift simulation runs a pattern through every

@@ -171,14 +171,17 @@ foreach clock {smp_clk fh_clk pclk} {
 # Core trunk
 # ----------------------------------------------------------------------------
 # The root gate stands at the corner pin, and the core tree's root about
-# 2.5 mm away. A chain of clkbuf_16 at even steps of at most 700 um carries
-# the gated clock between them. Each insertion takes the driver's side of
-# the net, so the tree's root stays on the gated net.
+# 3.3 mm of routing away. A chain of clkbuf_16, the first beside the gate
+# and the others at even steps of at most 1,700 um, carries the gated clock
+# between them. Steps of 830 um took 0.25 ns more on P6 than steps of
+# 1,670 um, because at the slow corner the buffer's own delay outweighs
+# the wire's. Each insertion takes the driver's side of the net, so the
+# tree's root stays on the gated net.
 lassign [dict get $roots core_clk] root_pin root_x root_y
 set gate_x [expr {[[$gate getBBox] xMin] / $microns}]
 set gate_y [expr {[[$gate getBBox] yMin] / $microns}]
 set trunk_length [expr {abs($root_x - $gate_x) + abs($root_y - $gate_y)}]
-set trunk_stages [expr {int(ceil($trunk_length / 700.0)) - 1}]
+set trunk_stages [expr {int(ceil($trunk_length / 1700.0))}]
 for {set stage 0} {$stage < $trunk_stages} {incr stage} {
     set fraction [expr {double($stage) / $trunk_stages}]
     set x [expr {$gate_x + $fraction * ($root_x - $gate_x)}]

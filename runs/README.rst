@@ -263,7 +263,92 @@ before global placement, a shallower core tree or an own trunk, and delay
 on the early SRAM pin. After repair core_clk setup is -0.003 ns at ss and
 every hold check meets (worst +0.045 ns at ff); 96 hold buffers were added.
 
-10 Not yet run
+10 P6: root gate at the corner
+=============================
+
+P6 places the RTL of commit 57c21f9 (16 scan ports) with the root gate and
+the eleven flops on the ungated core clock fixed beside the core_clk pin
+before global placement. The placer kept them there:
+
+.. code-block:: text
+
+   corner u_clock_reset.u_core_clock_gate.u_cell              39.10    10.88
+   corner u_clock_reset.gate_enable$_DFF_PN1_                 79.12    13.60
+
+Core setup at ss moved from -0.186 ns (P4) to -0.476 ns, TNS -0.9 ns, with
+no change to the logic, so the difference is placement noise around the
+butterfly multipliers. Two faults were found on P6, each of which stopped
+the run before the tree:
+
+* 3,189 enabled flops (edfxtp) had kept their plain cell, because the
+  floorplan's scan swap matched only names that begin with ``df``. The
+  chain check printed ``check scan flops: FAIL ... 3189 flops have no scan
+  input``. The swap now maps edfxtp to sedfxtp as well, so all 14,724 flops
+  are scan flops (P7 onwards).
+* The global router's estimate (3,976 overflow at 18.8% average usage) was
+  local. Of its 3,667 congested cells, 3,169 had no capacity at all and lay
+  inside the capture banks, and the worst 250 um squares were all in the
+  capture column (x 500 to 1,250, y 500 to 1,250). The sample chain had
+  been spread as far as x 1,900 um, towards the configuration registers in
+  the south band, so several thousand of its nets crossed the column. A
+  trial global route of C2 below (on P4) was still removing overflow after
+  22 extra rounds and 15 minutes, and was stopped.
+
+The fix is the west strip of the floorplan, enforced: every cell whose
+output reaches only sample-domain flops (41,463 cells, 0.43 mm2) is held
+in x 0 to 444 um by an inclusive region during global placement.
+
+11 C2: own clock trees
+======================
+
+C2 runs the new ``flow/cts.tcl`` on P4's placed database, with the root
+gate where P4 left it. The stock tree builder is replaced by a bottom-up
+build (leaves of at most 32 sinks and 200 um half-perimeter, six inputs per
+upper buffer), a leaf balance and delay cells for the ungated flops and at
+the roots. The figures below are from the tree stage's own report at ss
+with placement parasitics.
+
+.. table:: C1 against C2 on P4
+
+   ========= ==================== ====================
+   Clock     C1 insertion, window C2 insertion, window
+   ========= ==================== ====================
+   core_clk  5.788, 1.387 ns      5.633, 0.501 ns
+   smp_clk   3.650, 0.804 ns      3.715, 0.400 ns
+   fh_clk    3.043, 0.473 ns      2.926, 0.385 ns
+   pclk      3.036, 0.024 ns      2.935, 0.117 ns
+   ========= ==================== ====================
+
+Every window now meets its limit. The insertion of core_clk and smp_clk
+is still high. Before the leaf balance the core tree spread from 5.53 to
+6.19 ns, and its latest leaves sat at the end of branches of more than
+2 mm. On P6, with the gate at the corner, the trunk alone took four
+clkbuf_16 over 3,359 um, and the tree's mean was 5.49 ns before the balance.
+The specification (section 6.4) explains why 4.0 ns is close to what the
+floorplan allows. After repair C2 meets setup and hold everywhere (core
++0.104 ns at ss, +0.052 ns hold at ff). Two more faults came to light: the
+unbuffered scan_en net (10,899 pins, held constant by case analysis and so
+skipped by repair) and the shift links, which were not repaired for hold
+because scan_en was held at 0. Both are now released for repair.
+
+12 P8: detailed placement crash with the region
+===============================================
+
+P8 adds the sample region. Global placement and repair completed (design
+area 46%, 1,393 repair buffers), and the detailed placer then stopped:
+
+.. code-block:: text
+
+   [INFO DPL-0005] Max displacement: +/- 500 sites horizontally, +/- 100 rows vertically.
+   Signal 11 received
+    2# odb::dbInst::getMaster() const in /usr/local/bin/openroad.bin
+    4# dpl::PlacementDRC::checkPadding(...)
+
+The crash is in the tool. The placement stage now removes the region after
+global placement and repair, once the sample cells are in the strip, and
+saves the globally placed database first.
+
+13 Not yet run
 ==============
 
 Routing, scan stitching and sign-off have not been run, and the clock
