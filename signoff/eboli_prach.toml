@@ -52,6 +52,67 @@ name   = ["*u_macro/addr0*", "*u_macro/wmask0*", "*u_macro/addr1*"]
 reason = "the SRAM view limits these inputs to a 0.04 ns slew, which no cell can drive; the SDC's 1.5 ns holds them"
 
 # ----------------------------------------------------------------------------
+# Clock domain crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["cap_overrun_toggle", "smp_overrun_toggle", "kern_req_toggle", "kern_ack_toggle",
+          "cfg_enable", "smp_enable_echo", "core_busy", "core_clk_req", "kern_wait",
+          "smp_link_busy", "fh_link_busy",
+          "u_smp2core_fifo.gen_pointer_sync[*].u_wr_gray_sync.d",
+          "u_smp2core_fifo.gen_pointer_sync[*].u_rd_gray_sync.d",
+          "u_core2fh_fifo.gen_pointer_sync[*].u_wr_gray_sync.d",
+          "u_core2fh_fifo.gen_pointer_sync[*].u_rd_gray_sync.d",
+          "u_smp2core_fifo.rd_request", "u_smp2core_fifo.rd_ack",
+          "u_smp2core_fifo.u_wr_request_sync.d", "u_smp2core_fifo.u_wr_ack_sync.d",
+          "u_core2fh_fifo.rd_request", "u_core2fh_fifo.rd_ack",
+          "u_core2fh_fifo.u_wr_request_sync.d", "u_core2fh_fifo.u_wr_ack_sync.d"]
+reason = "toggles, levels, Gray pointers and the FIFO reset handshakes, each through a sync_2ff (specification, section 6.3)"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "core_soft_reset", "fh_soft_reset", "u_clock_reset.cap_release", "u_clock_reset.fh_released"]
+reason = "asserted asynchronously and released through each domain's reset_sync; the release states reach pclk through sync_2ff (specification, section 7.1)"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_smp2core_fifo.storage"]
+to     = ["u_capture_unit.word", "u_capture_unit.word_ant", "u_capture_unit.word_first"]
+reason = "FIFO words are read only after the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core2fh_fifo.storage"]
+to     = ["bin_data", "bin_tag"]
+reason = "FIFO words are read only after the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["kern_addr", "kern_wdata", "kern_strb", "kern_write"]
+to     = ["kern_p0_addr", "kern_p0_din", "kern_p0_wmask", "kern_p0_web", "kern0_p0_csb", "kern1_p0_csb", "u_kernel_port.bank"]
+reason = "the kernel request is held in pclk flops until its synchronized acknowledge returns (specification, section 6.3)"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["kern_rdata"]
+to     = ["apb_rdata"]
+reason = "the read word is held in core flops and taken in pclk only after the synchronized acknowledge toggle"
+
+[[crossing]]
+scheme = "static"
+from   = ["cfg_cic_log2", "cfg_reps_m1", "cfg_short", "cfg_slot_len", "cfg_cp_len", "cfg_rep_len",
+          "cfg_step", "cfg_start_offset", "cfg_phase_step", "cfg_out_shift", "cfg_kshift"]
+reason = "configuration is written by firmware only while the occasion engine is disabled, and is static while used (interface, section 8.1)"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["apb_prot"]
+reason = "APB4 protection is not used by this slave; the port is kept for the standard interface"
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 [[inserted]]
