@@ -582,17 +582,19 @@ to each synchronizer. There are no blanket false paths.
 The trees are built by the flow's own script rather than the stock tree
 builder, whose binary trees took eight levels of clkbuf_16 below the root
 gate. Each tree is built bottom up. The sinks (flop clock pins and SRAM
-clock pins) are split by recursive bisection into leaves of at most 32
-sinks and 200 um half-perimeter, each driven by a clkbuf_16 at its centre.
+clock pins) are split by recursive bisection into leaves of at most 28
+sinks and 150 um half-perimeter, each driven by a clkbuf_16 at its centre,
+which keeps the clock-pin slew under 150 ps at the typical corner.
 The leaf inputs are grouped again, six at most, until one root is left, so
 every tree has four or five levels.
 
 The core tree hangs from the root gate through a trunk of clkbuf_16 at
 steps of at most 1,700 um from the corner to the root. The sample, fronthaul
 and register trees hang from their ports, with a clkbuf_16 at the pin when
-the root is more than 300 um away. After the trees are built, leaves that
-arrive early get delay cells at their inputs until every leaf lies within
-the skew window less 0.1 ns of the latest one. The eleven flops on the
+the root is more than 300 um away. After the trees are built, branches
+that arrive early get delay cells at their inputs, first one level above
+the leaves and then at the leaves, until every leaf lies within the skew
+window less 0.1 ns of the latest one. The eleven flops on the
 ungated core clock get delay cells and a clkbuf_4 on their own clock pins
 to meet the core mean, and delay cells at the root bring each tree to its
 insertion target where the tree alone is faster.

@@ -51,11 +51,14 @@ proc mean_latency {pins} {
 # Tree builder
 # ----------------------------------------------------------------------------
 # Each tree is built bottom up. The sinks are split by recursive bisection
-# along the longer side into groups of at most 32, and of at most 200 um
+# along the longer side into groups of at most 28, and of at most 150 um
 # half-perimeter so that no leaf drives a long wire. Each group gets a
 # buffer at its centre, and the buffers' inputs are grouped again, six at
 # most, until one root is left. The trees then have four or five levels,
-# where the stock builder's binary tree took eight.
+# where the stock builder's binary tree took eight. Leaves of 32 sinks and
+# 200 um left the register tree's clock pins at up to 153 ps at the typical
+# corner on P6, against sign-off's 150 ps, and leaves of 32 and 160 um up to
+# 148 ps, before routing.
 set block   [ord::get_db_block]
 set microns [expr {double([$block getDbUnitsPerMicron])}]
 
@@ -161,10 +164,10 @@ foreach pin [get_pins -of_objects [get_nets core_clk] -filter "direction == inpu
 
 set roots [dict create]
 dict set roots core_clk [build_tree core_clk \
-    [get_pins -of_objects [get_nets [$gated_net getName]] -filter "direction == input"] 32 200 6]
+    [get_pins -of_objects [get_nets [$gated_net getName]] -filter "direction == input"] 28 150 6]
 foreach clock {smp_clk fh_clk pclk} {
     dict set roots $clock [build_tree $clock \
-        [get_pins -of_objects [get_nets $clock] -filter "direction == input"] 32 200 6]
+        [get_pins -of_objects [get_nets $clock] -filter "direction == input"] 28 150 6]
 }
 
 # ----------------------------------------------------------------------------
@@ -217,47 +220,60 @@ foreach clock {core_clk smp_clk fh_clk pclk} {
 }
 
 # ----------------------------------------------------------------------------
-# Leaf balance
+# Balance
 # ----------------------------------------------------------------------------
-# Leaves at the end of a long branch arrive late. Every other leaf gets
-# delay cells at its input until it lies within the spread of the latest
-# one, which is the skew window less 0.1 ns for the spread inside a leaf.
-proc balance_leaves {clock spread} {
-    set leaves {}
+# Branches that end far from their parent arrive late. Every other node of
+# a level gets delay cells at its input until its sinks lie within a spread
+# of the latest node's, first one level above the leaves and then at the
+# leaves, so that a whole early branch takes one delay cell instead of one
+# per leaf. The leaf spread is the skew window less 0.1 ns for the spread
+# inside a leaf.
+proc subtree_sinks {inst} {
+    set sinks {}
+    foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins [$inst getName]/X]] \
+                     -filter "direction == input"] {
+        set load [[sta::sta_to_db_pin $pin] getInst]
+        if {[string match *clk*buf* [[$load getMaster] getName]]} {
+            lappend sinks {*}[subtree_sinks $load]
+        } else {
+            lappend sinks $pin
+        }
+    }
+    return $sinks
+}
+
+proc balance_level {clock level spread} {
+    set nodes {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[regexp "^${clock}_tree_0\\d+\$" [$inst getName]]} {
-            lappend leaves $inst
+        if {[regexp "^${clock}_tree_${level}\\d+\$" [$inst getName]]} {
+            lappend nodes [list $inst [subtree_sinks $inst]]
         }
     }
     set padded 0
     for {set round 0} {$round < 8} {incr round} {
-        set latencies {}
-        foreach leaf $leaves {
-            set loads [get_pins -of_objects [get_nets -of_objects [get_pins [$leaf getName]/X]] \
-                -filter "direction == input"]
-            lappend latencies [list $leaf [mean_latency $loads]]
-        }
-        set latest [tcl::mathfunc::max {*}[lmap item $latencies {lindex $item 1}]]
+        set latencies [lmap node $nodes {mean_latency [lindex $node 1]}]
+        set latest [tcl::mathfunc::max {*}$latencies]
         set changed 0
-        foreach item $latencies {
-            lassign $item leaf latency
+        foreach node $nodes latency $latencies {
             set gap [expr {$latest - $spread - $latency}]
             if {$gap <= 0} continue
-            insert_buffer -load_pins [get_pins [$leaf getName]/A] -buffer_cell [delay_cell $gap] \
-                -location [inst_location $leaf] -buffer_name ${clock}_leaf_delay -net_name ${clock}_leaf_delay
+            set inst [lindex $node 0]
+            insert_buffer -load_pins [get_pins [$inst getName]/A] -buffer_cell [delay_cell $gap] \
+                -location [inst_location $inst] -buffer_name ${clock}_balance_delay \
+                -net_name ${clock}_balance_delay
             incr changed
         }
         incr padded $changed
         if {!$changed} break
     }
-    puts [format "leaf balance %-8s %4d leaves, latest %.3f, %4d delay cells" \
-        $clock [llength $leaves] $latest $padded]
+    puts [format "balance %-8s level %d: %4d nodes, latest %.3f, %4d delay cells" \
+        $clock $level [llength $nodes] $latest $padded]
 }
 
-balance_leaves core_clk 0.5
-balance_leaves smp_clk  0.4
-balance_leaves fh_clk   0.4
-balance_leaves pclk     0.4
+foreach {clock window} {core_clk 0.6 smp_clk 0.5 fh_clk 0.5 pclk 0.5} {
+    balance_level $clock 1 [expr {$window - 0.2}]
+    balance_level $clock 0 [expr {$window - 0.1}]
+}
 
 # ----------------------------------------------------------------------------
 # Control flops

@@ -21,3 +21,11 @@ write_db      $stage_dir/eboli_prach.odb
 write_def     $stage_dir/eboli_prach.def
 write_verilog $stage_dir/eboli_prach.v
 write_verilog -include_pwr_gnd $stage_dir/eboli_prach.pg.v
+
+# ----------------------------------------------------------------------------
+# Picture
+# ----------------------------------------------------------------------------
+save_image -resolution 2.5 \
+    -display_option {{Instances/Physical/Fill cell} false} \
+    -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false} \
+    $stage_dir/layout.png
