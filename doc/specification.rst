@@ -970,26 +970,29 @@ flow, with coordinates from the core's south-west corner.
    ================= ======================== ============================================
    Region            Place (um)               Content
    ================= ======================== ============================================
-   West strip        x 0 to 440               sample-domain logic and the sample side
+   West strip        x 0 to 744               sample-domain logic and the sample side
                                               of smp2core_fifo
-   Capture column    x 464 to 1,147,          capture banks, antenna 0 lower,
+   Capture column    x 764 to 1,447,          capture banks, antenna 0 lower,
                      y 190 to 2,120           antenna 1 upper
-   Working cluster   x 1,328 to 2,820,        working banks in two rows, with the
+   Working cluster   x 1,628 to 3,120,        working banks in two rows, with the
                      y 591 to 1,659           engine in the channel between them
-   Kernel row        x 1,328 to 2,820,        kernel banks
+   Kernel row        x 1,628 to 3,120,        kernel banks
                      y 1,752 to 2,169
-   South band        x 1,328 to 2,820,        permute unit, sequencer, APB registers
+   South band        x 1,628 to 3,120,        permute unit, sequencer, APB registers
                      y 0 to 530               and kernel port
-   East strip        x 2,880 to 3,500         output unit, fronthaul side of
+   East strip        x 3,180 to 3,500         output unit, fronthaul side of
                                               core2fh_fifo and fh_stream
    South-west corner                          root clock gate, its control and the
                                               reset synchronizers
    ================= ======================== ============================================
 
-Only the west strip and the corner are enforced. Every cell whose output
-reaches sample-domain flops alone (41,463 cells, 0.43 mm2) is held in the
-strip x 0 to 444 um, above y 30 um, by an inclusive region during global
-placement. Without it the placer drew much of the sample chain towards its
+The plan's west strip (x 0 to 420 um) was sized before the sample chain
+was measured. It holds 41,463 cells (0.43 mm2), so the capture column and
+the working cluster were moved 300 um east and the strip widened to 744 um,
+where the sample logic fills about a quarter of the area. Only the west
+strip and the corner are enforced. Every cell whose output reaches
+sample-domain flops alone is held in the strip x 0 to 744 um, above y 30 um,
+by an inclusive region during global placement. Without it the placer drew much of the sample chain towards its
 configuration registers in the south band, and several thousand nets then
 had to cross the capture column through its 60 um channels. The root gate
 and the eleven flops on the ungated core clock are fixed beside the
@@ -1009,16 +1012,16 @@ cluster.
    ============ =========== ========== ===========
    Instance     x (um)      y (um)     Orientation
    ============ =========== ========== ===========
-   u_cap_a0_0   464.0       190.0      R0
-   u_cap_a0_1   464.0       694.0      R0
-   u_cap_a1_0   464.0       1,199.0    R0
-   u_cap_a1_1   464.0       1,703.0    R0
-   u_work_0     1,328.0     591.0      R0
-   u_work_1     2,137.0     591.0      R0
-   u_work_2     1,328.0     1,242.0    MX
-   u_work_3     2,137.0     1,242.0    MX
-   u_kern_0     1,328.0     1,752.0    MX
-   u_kern_1     2,137.0     1,752.0    MX
+   u_cap_a0_0   764.0       190.0      R0
+   u_cap_a0_1   764.0       694.0      R0
+   u_cap_a1_0   764.0       1,199.0    R0
+   u_cap_a1_1   764.0       1,703.0    R0
+   u_work_0     1,628.0     591.0      R0
+   u_work_1     2,437.0     591.0      R0
+   u_work_2     1,628.0     1,242.0    MX
+   u_work_3     2,437.0     1,242.0    MX
+   u_kern_0     1,628.0     1,752.0    MX
+   u_kern_1     2,437.0     1,752.0    MX
    ============ =========== ========== ===========
 
 Macros may be mirrored but never turned by 90 degrees. They stand at least

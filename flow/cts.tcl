@@ -15,6 +15,8 @@ source $platform/setRC.tcl
 set_dont_use {*lpflow* *probe* sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal*}
 set_routing_layers -signal met1-met4 -clock met3-met4
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+# o21ai_0 beside and2_0 broke npc.2 in a trial GDS (10 places)
+set_placement_padding -masters {sky130_fd_sc_hd__o21ai_0 sky130_fd_sc_hd__and2_0} -left 1 -right 1
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
@@ -105,7 +107,23 @@ proc build_tree {name pins leaf_size leaf_span fanout} {
     set cell  sky130_fd_sc_hd__clkbuf_16
     while {1} {
         set next {}
-        foreach group [bisect $items $limit $span] {
+        set groups {}
+        if {$level == 0} {
+            # Each SRAM clock pin gets a leaf of its own, since its load
+            # alone slows a shared leaf's edge
+            set flops {}
+            foreach item $items {
+                if {[[[[sta::sta_to_db_pin [lindex $item 0]] getInst] getMaster] isBlock]} {
+                    lappend groups [list $item]
+                } else {
+                    lappend flops $item
+                }
+            }
+            lappend groups {*}[bisect $flops $limit $span]
+        } else {
+            set groups [bisect $items $limit $span]
+        }
+        foreach group $groups {
             set x [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / [llength $group]}]
             set y [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / [llength $group]}]
             insert_buffer -load_pins [lmap item $group {lindex $item 0}] -buffer_cell $cell \

@@ -18,7 +18,7 @@ set_routing_layers -signal met1-met4 -clock met3-met4
 detailed_route \
     -bottom_routing_layer met1 \
     -top_routing_layer met4 \
-    -droute_end_iter 64 \
+    -droute_end_iter 30 \
     -output_drc $stage_dir/drc.rpt \
     -verbose 1
 

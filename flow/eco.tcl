@@ -12,6 +12,8 @@ source $platform/setRC.tcl
 set_dont_use {*lpflow* *probe* sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal*}
 set_routing_layers -signal met1-met4 -clock met3-met4
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+# o21ai_0 beside and2_0 broke npc.2 in a trial GDS (10 places)
+set_placement_padding -masters {sky130_fd_sc_hd__o21ai_0 sky130_fd_sc_hd__and2_0} -left 1 -right 1
 
 # ----------------------------------------------------------------------------
 # Extracted parasitics

@@ -14,19 +14,24 @@ source $platform/setRC.tcl
 # Settings
 # ----------------------------------------------------------------------------
 # Lower layers keep more room back for the detailed router, because cell
-# pins and the SRAM pin edges crowd met1 and met2.
+# pins and the SRAM pin edges crowd met1 and met2. The margins are smaller
+# than usual, since the capture column leaves few tracks between the west
+# strip and the core (an estimate on P10 put 20,210 of 24,936 overflow in
+# cells inside the column).
 set_dont_use {*lpflow* *probe* sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal*}
 set_routing_layers -signal met1-met4 -clock met3-met4
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
-set_global_routing_layer_adjustment met3 0.15
-set_global_routing_layer_adjustment met4 0.15
+set_global_routing_layer_adjustment met1 0.3
+set_global_routing_layer_adjustment met2 0.25
+set_global_routing_layer_adjustment met3 0.1
+set_global_routing_layer_adjustment met4 0.1
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+# o21ai_0 beside and2_0 broke npc.2 in a trial GDS (10 places)
+set_placement_padding -masters {sky130_fd_sc_hd__o21ai_0 sky130_fd_sc_hd__and2_0} -left 1 -right 1
 
 # ----------------------------------------------------------------------------
 # Global routing
 # ----------------------------------------------------------------------------
-global_route -congestion_iterations 50 -allow_congestion -verbose \
+global_route -congestion_iterations 30 -allow_congestion -verbose \
     -congestion_report_file $stage_dir/congestion_first.rpt
 
 # ----------------------------------------------------------------------------

@@ -6,6 +6,7 @@ set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
 set units [$block getDbUnitsPerMicron]
 set met1  [$tech findLayer met1]
+set met3  [$tech findLayer met3]
 set met4  [$tech findLayer met4]
 
 proc um {value} {
@@ -78,6 +79,10 @@ proc add_rail_vias {net wire x y_low y_high} {
             foreach name $::stack {
                 odb::dbSBox_create $wire [$::tech findVia $name] [um $x] $y STRIPE
             }
+            # The stacked vias leave a met3 pad of 0.13 um2 against the
+            # 0.24 um2 minimum area (m3.6), so a 0.52 um square is added
+            odb::dbSBox_create $wire $::met3 [expr {[um $x] - [um 0.26]}] [expr {$y - [um 0.26]}] \
+                [expr {[um $x] + [um 0.26]}] [expr {$y + [um 0.26]}] STRIPE
         }
     }
 }

@@ -99,7 +99,9 @@ foreach inst $corner_cells {
 # several thousand of its nets had to cross the column, which the global
 # router could not fit. Every cell whose output reaches only sample-domain
 # flops is therefore held in the strip west of the column. The region is
-# inclusive, so repair buffers may stand in it as well.
+# inclusive, so repair buffers may stand in it as well. The strip is 744 um
+# wide: held to the plan's 444 um, the 0.43 mm2 of sample logic stretched
+# along the strip and its multipliers missed setup by 7.6 ns.
 set sample_flops [dict create]
 foreach term [[$block findNet smp_clk] getITerms] {
     dict set sample_flops [[$term getInst] getName] 1
@@ -138,7 +140,7 @@ foreach inst [$block getInsts] {
 set region [odb::dbRegion_create $block sample_strip]
 $region setRegionType INCLUSIVE
 odb::dbBox_create $region [$core xMin] [expr {[$core yMin] + 30 * $units}] \
-    [expr {[$core xMin] + 444 * $units}] [$core yMax]
+    [expr {[$core xMin] + 744 * $units}] [$core yMax]
 set group [odb::dbGroup_create $region sample_logic]
 set members 0
 foreach name [concat [dict keys $sample_flops] [dict keys $reach]] {

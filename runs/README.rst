@@ -348,7 +348,53 @@ The crash is in the tool. The placement stage now removes the region after
 global placement and repair, once the sample cells are in the strip, and
 saves the globally placed database first.
 
-13 Not yet run
+13 S1: the first sign-off build, stopped at global route
+=======================================================
+
+S1 is ``make signoff`` on a fresh clone of commit 1503cee with
+``NUM_THREADS=8``: the sample region 444 um wide, the own trees and all
+stages to GDS. It ran synthesis, floorplan, placement (40 minutes), scan
+stitching (127 s) and the tree stage, and was stopped in global routing.
+
+The narrow region made the sample chain long and thin. After stitching,
+setup at ss was far off, on a Farrow multiplier whose operand fans out
+through five placement buffers on 0.2 to 0.3 pF wires:
+
+.. code-block:: text
+
+   scan placed setup WNS -7.563 ns to -7.609 ns, TNS -244.4 ns to -242.8 ns
+   Startpoint: u_farrow_resampler.g_horner[0].u_multiplier.b[11]$_DFF_P_
+   Endpoint:   u_farrow_resampler.g_horner[1].u_multiplier.part2[27]$_DFF_P_
+
+The tree stage repaired most of it (setup -0.565 ns at one endpoint, hold
++0.045 ns at ff after 35 hold buffers, several on shift links). The trees
+met every window, and the sample tree, now compact, met its insertion:
+
+.. table:: S1 clock trees at ss, tree stage report
+
+   ========= ========= ======= ====== ======
+   Clock     Insertion Target  Window Limit
+   ========= ========= ======= ====== ======
+   core_clk  5.175 ns  4.0 ns  0.459  0.6
+   smp_clk   3.012 ns  3.0 ns  0.177  0.5
+   fh_clk    2.998 ns  3.0 ns  0.321  0.5
+   pclk      2.906 ns  3.0 ns  0.368  0.5
+   ========= ========= ======= ====== ======
+
+Global routing did not converge. An estimate on S1's stitched database
+(five rounds) gave 47,298 overflow, 32,703 of it in cells with no capacity
+left, nearly all in the strip and the capture column (x 250 to 1,000 um,
+y 1,000 to 2,000 um). The region packed 0.43 mm2 of logic at the placer's
+density limit. The run was stopped, and P10 widens the strip to 744 um
+by moving the capture column and the working cluster 300 um east.
+
+A DRC trial on a GDS streamed from C2 (no signal routing) found two rule
+classes, both now fixed in the scripts: 150 met3 pads under the minimum
+area (m3.6) in the grid's own via stacks beside the SRAMs, which now get a
+0.52 um met3 square, and 10 npc.2 spacings where o21ai_0 abuts and2_0,
+which now get a site of padding at every legalization.
+
+14 Not yet run
 ==============
 
 Routing, scan stitching and sign-off have not been run, and the clock
