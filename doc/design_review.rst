@@ -54,10 +54,10 @@ testbench runs are described in the specification (section 14).
        framing of every later occasion.            iq_slot restarts the timing, and
                                                    an overflow drops the occasion
                                                    with SMP_OVERRUN.
-   R7  Shifted soft-reset bits clear the  medium   test_mode holds every synchronizer scan shift simulation  not run yet
+   R7  Shifted soft-reset bits clear the  medium   test_mode holds every synchronizer scan shift simulation  pass, see 3
        synchronizers on the chains during          and release flop out of reset at
        shift.                                      its clear input and its output.
-   R8  Eight cells per core stage leave   high     At most six cells per stage and    placement timing at ss open, 3
+   R8  Eight cells per core stage leave   high     At most six cells per stage and    placement timing at ss met, 3
        no time for wires at the slow               multipliers in four stages.        within 5% of the
        corner.                                                                        period, sign-off
                                                                                       timing
@@ -80,8 +80,9 @@ testbench runs are described in the specification (section 14).
 3 Results
 =========
 
-The bench results are from the signoff bench run on commit 350ca66, in which
-all twelve runs pass. The other results are listed below.
+The bench results are from the signoff bench run on commit 57c21f9, in which
+all twelve runs pass. The other results are listed below, with the run
+that gave them (runs/README.rst).
 
 .. table:: Results of the flow runs
 
@@ -91,18 +92,26 @@ all twelve runs pass. The other results are listed below.
    R2    The model's float check passes at -27.7 dB full-band error (bound
          -25 dB) and -37.4 dB inner-band error (bound -35 dB), and fails
          with a negated kernel point or a window one sample late.
-   R8    Placement run P3 reached -0.267 ns of setup slack at ss on
-         core_clk (limit -0.6 ns at placement); P4 carries the butterfly
-         fix. Sign-off timing has not been run.
+   R7    The scan shift simulation passes on P10's stitched netlist, all
+         16 chains and 14,724 flops, with rst_n high and with rst_n low.
+         Both soft-reset flops sit on chain 15 and shift ones through
+         without clearing any synchronizer. It has not yet run on a final
+         netlist.
+   R8    After the tree and repair of P10 every core path meets setup at
+         ss (+0.154 ns, estimated wires, 5% derate, 0.36 ns uncertainty).
+         Sign-off timing on extracted parasitics has not been run.
    R9    Every crossing carries a set_max_delay of the smaller period; the
-         worst such path had 2.838 ns of slack at ss in P3.
+         worst such path has 2.667 ns of slack at ss in P10 after the tree.
+         The sign-off crossings check passes on P6's stitched database with
+         every crossing listed by scheme.
    R10   The first synthesis has 72,236 cells at BUTTERFLIES 2; the
          transform takes 13,472 and 2,948 cycles against 15,000 and 3,500.
-   R11   Every SRAM pin is registered at the macro in the RTL. The placed
-         picture is in the runs folder. No SRAM path is among the failing
-         paths of P3.
-   R12   The grid ends at met4 and the placed database's power-grid check
-         passes. Sign-off routing and IR have not been run.
+   R11   Every SRAM pin is registered at the macro in the RTL. No SRAM path
+         is among the failing paths of P10's placement, and none fails
+         after its tree.
+   R12   The grid ends at met4 and the floorplan's power-grid check
+         passes. The IR check's feed points are the chip's strap crossings
+         (1,965 points). Sign-off routing and IR have not been run.
    ===== ==================================================================
 
 4 Second review

@@ -29,12 +29,20 @@ gives each run's furthest stage and its figures.
    P4   73,034        placement -0.186    -0.415     +0.028     4,032     --    898,982 um2
    P5   73,034        placement -0.186    -0.415     +0.028     4,032     --    898,982 um2
    C1   73,034        tree      -0.003    -0.003     +0.045     --        --    --
+   P6   73,024        scan      -0.517    -1.0       +0.040     3,976     --    901,965 um2
+   C2   73,034        tree      +0.104    0.000      +0.052     --        --    --
+   S1   73,024        tree      -0.565    -0.722     +0.045     47,298    --    974,357 um2
+   P10  73,024        scan      -3.971    -147.4     +0.032     24,936    --    913,711 um2
+   P10  73,024        tree      +0.027    0.000      +0.045     --        --    962,998 um2
    ==== ============= ========= ========= ========== ========== ========= ===== ============
 
 Cell area counts standard cells and taps, without the ten SRAMs
 (2,845,385 um2). Overflow is the global router's estimate after five rounds,
-not a routed result. DRC is counted only after detailed routing, which no run
-has reached yet.
+not a routed result. DRC is counted only after detailed routing. From P6 on,
+runs use 8 threads and the RTL of commit 57c21f9 (73,024 cells with the 16
+scan ports). Tree rows give slack after the tree and its repair, with
+propagated clocks and estimated wires; C2 is the tree stage on P4's
+placement. S1's TNS is the sum over its two failing groups.
 
 2 P2 results
 ============
@@ -394,7 +402,57 @@ area (m3.6) in the grid's own via stacks beside the SRAMs, which now get a
 0.52 um met3 square, and 10 npc.2 spacings where o21ai_0 abuts and2_0,
 which now get a site of padding at every legalization.
 
-14 Not yet run
+14 P10: the wider west strip
+============================
+
+P10 places commit b3f9da2: the capture column and the working cluster
+300 um east of the plan's places, the sample region 744 um wide, the
+grid's met3 pads and the padding for npc.2. Placement took 39 minutes,
+scan stitching 179 s and the tree stage 8 minutes.
+
+Placed setup was -3.97 ns (TNS -147 ns) on the sample chain, half of S1's,
+and the tree stage repaired every path. After the tree and repair every
+group meets setup at ss and hold at ff:
+
+.. code-block:: text
+
+   core_clk       setup         0.154      0.000      3.982      0.000
+   core_clk       hold          0.351      0.000      0.045      0.000
+   smp_clk        setup         0.027      0.000      8.057      0.000
+   smp_clk        hold          0.219      0.000      0.086      0.000
+
+``scripts/clock_insertion.tcl`` on the tree stage's database, one corner per
+session, with placement parasitics:
+
+.. code-block:: text
+
+   insertion core_clk ss sinks  6856  mean  5.365 (target 4.0)  window 0.563 (limit 0.6, 5.159 to 5.722)  fail
+   insertion smp_clk  ss sinks  7584  mean  2.917 (target 3.0)  window 0.263 (limit 0.5, 2.829 to 3.093)  pass
+   insertion fh_clk   ss sinks    74  mean  2.976 (target 3.0)  window 0.306 (limit 0.5, 2.849 to 3.155)  pass
+   insertion pclk     ss sinks   230  mean  3.024 (target 3.0)  window 0.128 (limit 0.5, 2.961 to 3.089)  pass
+
+The scan shift simulation on P10's stitched netlist passes every chain
+(``scripts/scan_shift.sh``, Icarus with the kit's cell models, about 9
+minutes):
+
+.. code-block:: text
+
+   scan chain  7 length 1084: pass, 4337 bits
+   scan chain 15 length  230: pass, 5191 bits
+   scan shift: pass, 16 chains, 4336 cycles, rst_n 0
+   scan shift: pass, 16 chains, 5420 cycles, rst_n 1
+
+Every window meets at both corners. The core tree misses its insertion by
+1.37 ns: the trunk from the corner takes two clkbuf_16 over 3,304 um and
+the tree below its root five levels (specification, section 6.4).
+
+The five-round overflow estimate (24,936) is half of S1's, but 20,210 of
+it still lies in cells with no capacity inside the capture column, on the
+FIFO storage nets (1,620 cells), the capture banks' data and address nets
+(1,472) and repair nets. The global router was given smaller layer margins
+(0.3, 0.25, 0.1 and 0.1) and 30 rounds.
+
+15 Not yet run
 ==============
 
 Routing, scan stitching and sign-off have not been run, and the clock
