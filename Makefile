@@ -171,9 +171,10 @@ $(BUILD)/reports/%.key: $(BUILD)/scan/key FORCE
 check: $(BUILD)/check/key
 $(BUILD)/check/key: $(BUILD)/scan/key FORCE
 	$(call stage,$@,scripts/check_floorplan.tcl scripts/check_scan.tcl $(BUILD)/scan/eboli_prach.odb,, \
-	    PLACED_ODB=$(BUILD)/scan/eboli_prach.odb SCAN_ODB=$(BUILD)/scan/eboli_prach.odb \
+	    PLACED_ODB=$(BUILD)/scan/eboli_prach.odb \
 	    $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/check/check.log 2>&1; \
 	    floorplan=$$?; \
+	    SCAN_ODB=$(BUILD)/scan/eboli_prach.odb \
 	    $(OPENROAD) scripts/check_scan.tcl >> $(BUILD)/check/check.log 2>&1; \
 	    scan=$$?; grep "^check" $(BUILD)/check/check.log; test $$floorplan -eq 0 -a $$scan -eq 0)
 

@@ -452,7 +452,36 @@ FIFO storage nets (1,620 cells), the capture banks' data and address nets
 (1,472) and repair nets. The global router was given smaller layer margins
 (0.3, 0.25, 0.1 and 0.1) and 30 rounds.
 
-15 Not yet run
+15 P10: global routing does not converge
+========================================
+
+Global routing of P10 (layer margins 0.3, 0.25, 0.1 and 0.1, 30 rounds
+after the first pass) took 29 minutes and ended with more overflow than
+the five-round estimate:
+
+.. code-block:: text
+
+   met1           1097326        294807           26.87%             8 /  1 / 9611
+   met2           1144338        348369           30.44%             2 / 12 / 14668
+   met3            989123        137357           13.89%             9 /  1 / 2283
+   met4            667914         59266            8.87%             1 /  4 / 910
+   Total          3898701        839799           21.54%            20 / 18 / 27472
+   [WARNING GRT-0115] Global routing finished with congestion.
+
+Usage is 21.5% overall. Of the 27,472 overflow, 23,812 lies in routing
+cells whose centre is inside an SRAM and 671 within 10 um of one; only
+about 2,900 is in the channels. The router therefore takes nets straight
+across the banks, whose obstructions cover met1 to met4, rather than round
+them, and more rounds did not move them. The run was stopped before the
+repair that follows routing; no detailed routing has been run.
+
+Two placements that test the cause were started from commit 971026f in
+clones of their own, each with one change: P11 spreads the capture banks
+to 180 um gaps (y 60, 656, 1,252 and 1,848 um), and P12 does the same and
+also lets the sample FIFO's storage flops leave the sample region, so that
+only its write side crosses the column.
+
+16 Not yet run
 ==============
 
 Routing, scan stitching and sign-off have not been run, and the clock
