@@ -475,6 +475,13 @@ across the banks, whose obstructions cover met1 to met4, rather than round
 them, and more rounds did not move them. The run was stopped before the
 repair that follows routing; no detailed routing has been run.
 
+The placement picture (``runs/placed.png``, P10 after the tree) shows
+where the nets come from. Most of the core logic sits in the 200 um
+engine channel between the working rows, and it reaches the capture banks
+and the sample FIFO through the middle gap of the capture column, while
+the south band holds almost nothing. The overflow lies in the banks on
+either side of that gap.
+
 Two placements that test the cause were started from commit 971026f in
 clones of their own, each with one change: P11 spreads the capture banks
 to 180 um gaps (y 60, 656, 1,252 and 1,848 um), and P12 does the same and
