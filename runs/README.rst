@@ -488,12 +488,38 @@ to 180 um gaps (y 60, 656, 1,252 and 1,848 um), and P12 does the same and
 also lets the sample FIFO's storage flops leave the sample region, so that
 only its write side crosses the column.
 
-16 Not yet run
-==============
+16 Checks of P10 and what was not run
+=====================================
 
-Routing, scan stitching and sign-off have not been run, and the clock
-tree stage is not yet part of CI. The
-early sign-off run on P2's placed database passed lock, sdc, constrained,
-exceptions and the tap rule (SIGNOFF PARTIAL, 61,584 timed endpoints). It was
-run with a design description written for that run, because the project's own
-was not yet in place.
+The CI checks pass on P10's stitched database: the floorplan check
+(utilization 46.0%, orientation, keep-outs, pin sides, layers), the scan
+check (14,724 scan flops on 16 chains of at most 1,084, one domain each,
+none ending on a synchronizer's first stage, every SCE on scan_en) and the
+early sign-off (lock, sdc, constrained, exceptions and taps, 70,547 timed
+endpoints, SIGNOFF PARTIAL). The sign-off bench, coverage and mutants ran
+on commit b3f9da2 with the same RTL: bench and coverage pass, and mutants
+stay at 25 of 30 (open). Structure, crossings, size, equivalence and the
+RTL comparison passed on P6's stitched database (probe runs with a copy of
+the configuration that pointed at that database).
+
+Not run on any routed database: detailed routing, the ECO stage, fill and
+GDS, the four-state and clock stop checks on a final netlist, and the full
+``make signoff``. The flow's own GDS stream and the DRC deck were tried
+once on C2's tree database with fill and no signal routing (section 13).
+The four-state reset check and the clock stop check pass on the
+synthesized netlist, on a tree-stage netlist of C1 and on P10's stitched
+netlist (Icarus, unit delays):
+
+.. code-block:: text
+
+   xstate: pass
+   clock stop: kern_wait    24 requests at  0.25 to 11.75 ns after core_clk rises, start 4 to 4 cycles, stop 3 to 3 cycles (limit 4)
+   clock stop: core_clk_req 12 requests at  2.33 to 11.65 ns after core_clk rises, start 4 to 4 cycles, stop 3 to 3 cycles (limit 4)
+   clock stop: 2144 gated pulses checked, high time 6.000 ns
+   clock stop: pass
+
+With unit delays there is no metastability, so the start latency is
+exactly the limit of 4 cycles in every case; a real synchronizer that
+resolves late would give 5. ``scan_out`` is unknown after reset in this
+check, because the chains end on flops without reset, and it is not
+counted as a control output.
