@@ -502,6 +502,13 @@ stay at 25 of 30 (open). Structure, crossings, size, equivalence and the
 RTL comparison passed on P6's stitched database (probe runs with a copy of
 the configuration that pointed at that database).
 
+``bash .ci/run`` was started on a clean clone of commit 5c15a26 with an
+empty HOME. Its sign-off part passed (design, bench in 125 s and coverage
+pass, mutants open on the pending row) and the model check passed; it was
+stopped in synthesis to free the machine for P11 and P12. The flow part of
+CI (placement, stitching, reports, checks, early sign-off) ran on the same
+scripts in P10's build, as above.
+
 Not run on any routed database: detailed routing, the ECO stage, fill and
 GDS, the four-state and clock stop checks on a final netlist, and the full
 ``make signoff``. The flow's own GDS stream and the DRC deck were tried
