@@ -488,6 +488,27 @@ to 180 um gaps (y 60, 656, 1,252 and 1,848 um), and P12 does the same and
 also lets the sample FIFO's storage flops leave the sample region, so that
 only its write side crosses the column.
 
+Both placements finished, with 7 threads each. Their five-round estimates
+settle the cause:
+
+.. table:: P10 against P11 and P12, stitched placement
+
+   ==================== =========== =========== ===========
+   Figure               P10         P11         P12
+   ==================== =========== =========== ===========
+   Capture gaps         60 um       180 um      180 um
+   FIFO storage         in region   in region   free
+   Setup WNS at ss      -3.971 ns   -4.161 ns   -1.599 ns
+   Setup TNS at ss      -147.4 ns   -88.8 ns    -11.3 ns
+   Overflow estimate    24,936      7,594       1,234
+   ==================== =========== =========== ===========
+
+Wider gaps cut the overflow by two thirds, and letting the 640 FIFO
+storage flops sit with their read side removes most of the rest, because
+only the write side then crosses the column. P12 is the placement to take
+to routing next. Its changes are in the two clones only and are not yet
+in the flow scripts.
+
 16 Checks of P10 and what was not run
 =====================================
 
