@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 
 NUM_THREADS ?= 8
+ROUTE_THREADS ?= 12
 BUILD       ?= build/flow
 RTL_FILES   ?= $(sort $(wildcard rtl/*.v))
 SIGNOFF     ?= signoff/eboli_prach.toml
@@ -120,8 +121,8 @@ $(BUILD)/global_route/key: $(BUILD)/cts/key FORCE
 detail-route: $(BUILD)/detail_route/key
 $(BUILD)/detail_route/key: $(BUILD)/global_route/key FORCE
 	$(call stage,$@,flow/detail_route.tcl flow/load.tcl $(SDC_FILES) \
-	    $(BUILD)/global_route/eboli_prach.odb $(BUILD)/global_route/eboli_prach.guide,$(NUM_THREADS), \
-	    STAGE_DIR=$(BUILD)/detail_route GLOBAL_ODB=$(BUILD)/global_route/eboli_prach.odb \
+	    $(BUILD)/global_route/eboli_prach.odb $(BUILD)/global_route/eboli_prach.guide,$(ROUTE_THREADS), \
+	    NUM_THREADS=$(ROUTE_THREADS) STAGE_DIR=$(BUILD)/detail_route GLOBAL_ODB=$(BUILD)/global_route/eboli_prach.odb \
 	    GUIDE_FILE=$(BUILD)/global_route/eboli_prach.guide \
 	    $(OPENROAD) flow/detail_route.tcl > $(BUILD)/detail_route/detail_route.log 2>&1 \
 	    || { tail -20 $(BUILD)/detail_route/detail_route.log; false; })
@@ -132,8 +133,8 @@ $(BUILD)/detail_route/key: $(BUILD)/global_route/key FORCE
 eco: $(BUILD)/eco/key
 $(BUILD)/eco/key: $(BUILD)/detail_route/key FORCE
 	$(call stage,$@,flow/eco.tcl flow/load.tcl $(SDC_FILES) \
-	    $(BUILD)/detail_route/eboli_prach.odb,$(NUM_THREADS), \
-	    STAGE_DIR=$(BUILD)/eco ROUTED_ODB=$(BUILD)/detail_route/eboli_prach.odb \
+	    $(BUILD)/detail_route/eboli_prach.odb,$(ROUTE_THREADS), \
+	    NUM_THREADS=$(ROUTE_THREADS) STAGE_DIR=$(BUILD)/eco ROUTED_ODB=$(BUILD)/detail_route/eboli_prach.odb \
 	    $(OPENROAD) flow/eco.tcl > $(BUILD)/eco/eco.log 2>&1 \
 	    || { tail -20 $(BUILD)/eco/eco.log; false; })
 

@@ -973,7 +973,7 @@ flow, with coordinates from the core's south-west corner.
    West strip        x 0 to 744               sample-domain logic and the sample side
                                               of smp2core_fifo
    Capture column    x 764 to 1,447,          capture banks, antenna 0 lower,
-                     y 190 to 2,120           antenna 1 upper
+                     y 60 to 2,265            antenna 1 upper
    Working cluster   x 1,628 to 3,120,        working banks in two rows, with the
                      y 591 to 1,659           engine in the channel between them
    Kernel row        x 1,628 to 3,120,        kernel banks
@@ -994,10 +994,17 @@ strip and the corner are enforced. Every cell whose output reaches
 sample-domain flops alone is held in the strip x 0 to 744 um, above y 30 um,
 by an inclusive region during global placement. Without it the placer drew much of the sample chain towards its
 configuration registers in the south band, and several thousand nets then
-had to cross the capture column through its 60 um channels. The root gate
+had to cross the capture column between its banks. The root gate
 and the eleven flops on the ungated core clock are fixed beside the
 core_clk pin before global placement. The other regions follow from the
 macros and the pins.
+
+The storage flops of smp2core_fifo are clocked by smp_clk but read from
+the core side, so they are left out of the strip and the placer puts them
+beside their read multiplexer east of the capture column. Only the write
+bus then crosses the column. The capture banks stand 180 um apart, because
+with 60 um gaps the nets between the strip and the core could not pass
+them (Eboli-PRACH implementation runs, section 15).
 
 The macros stand at the positions below (lower-left corners from the
 core's origin). The floorplan script then snaps each one to the site grid
@@ -1012,10 +1019,10 @@ cluster.
    ============ =========== ========== ===========
    Instance     x (um)      y (um)     Orientation
    ============ =========== ========== ===========
-   u_cap_a0_0   764.0       190.0      R0
-   u_cap_a0_1   764.0       694.0      R0
-   u_cap_a1_0   764.0       1,199.0    R0
-   u_cap_a1_1   764.0       1,703.0    R0
+   u_cap_a0_0   764.0       60.0       R0
+   u_cap_a0_1   764.0       656.0      R0
+   u_cap_a1_0   764.0       1,252.0    R0
+   u_cap_a1_1   764.0       1,848.0    R0
    u_work_0     1,628.0     591.0      R0
    u_work_1     2,437.0     591.0      R0
    u_work_2     1,628.0     1,242.0    MX
@@ -1047,8 +1054,9 @@ The channels that result are below.
    capture column to working cluster         181          load reads, capture port 1
    between the working rows                  234          engine and its registers
    between the working columns               126          port 0 of u_work_1, u_work_3
-   capture banks, working to kernel row,     60 or more   registers at the pin edges
-   south band to working cluster
+   between the capture banks                 179          strip to core nets, pins
+   working to kernel row, south band to      60 or more   registers at the pin edges
+   working cluster
    ========================================= ============ ==========================
 
 11.4 Pins

@@ -94,7 +94,7 @@ foreach inst $corner_cells {
 # Sample domain in the west strip
 # ----------------------------------------------------------------------------
 # The capture column stands between the west pins and the rest of the core,
-# with 60 um channels between its banks. Left free, the placer spread the
+# with 180 um channels between its banks. Left free, the placer spread the
 # sample chain up to 1.9 mm east, towards its configuration registers, and
 # several thousand of its nets had to cross the column, which the global
 # router could not fit. Every cell whose output reaches only sample-domain
@@ -102,9 +102,13 @@ foreach inst $corner_cells {
 # inclusive, so repair buffers may stand in it as well. The strip is 744 um
 # wide: held to the plan's 444 um, the 0.43 mm2 of sample logic stretched
 # along the strip and its multipliers missed setup by 7.6 ns.
+# The storage flops of smp2core_fifo stay out of the strip. They are read on
+# the core side, so only the write bus then has to cross the column.
 set sample_flops [dict create]
 foreach term [[$block findNet smp_clk] getITerms] {
-    dict set sample_flops [[$term getInst] getName] 1
+    set name [[$term getInst] getName]
+    if {[string match u_smp2core_fifo.storage* $name]} continue
+    dict set sample_flops $name 1
 }
 
 set reach [dict create]
