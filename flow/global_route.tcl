@@ -37,24 +37,34 @@ global_route -congestion_iterations 30 -allow_congestion -verbose \
 # ----------------------------------------------------------------------------
 # Repair on routed estimates
 # ----------------------------------------------------------------------------
+# Every global_route call resets the congestion setting, so the incremental
+# calls repeat -allow_congestion. Without it the reroute inside repair_design
+# stopped with GRT-0232 on the few cells left over at the SRAM pin edges.
 estimate_parasitics -global_routing
-global_route -start_incremental
 repair_design
+global_route -start_incremental -allow_congestion
+detailed_placement
+global_route -end_incremental -allow_congestion \
+    -congestion_report_file $stage_dir/congestion_design.rpt
+
+estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100
 # scan_en is released for hold repair, so the shift links from each Q to
 # the next SCD are repaired as well
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 0.05
 set_case_analysis 0 [get_ports scan_en]
+global_route -start_incremental -allow_congestion
 detailed_placement
-global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt
+global_route -end_incremental -allow_congestion \
+    -congestion_report_file $stage_dir/congestion.rpt
 
 # ----------------------------------------------------------------------------
 # Antennas
 # ----------------------------------------------------------------------------
 # The SRAM view used here gives each input an antenna gate area, so nets
 # into the macros are judged as well.
-repair_antennas -iterations 5 -ratio_margin 30
+repair_antennas -iterations 5 -ratio_margin 30 -allow_congestion
 check_antennas -report_file $stage_dir/antenna.rpt
 check_placement -verbose
 
