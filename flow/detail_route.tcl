@@ -22,6 +22,24 @@ detailed_route \
     -output_drc $stage_dir/drc.rpt \
     -verbose 1
 
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+# Nets that still break a ratio on the routed wires get diodes, and the
+# router then mends only the nets that changed.
+set round 0
+while {[check_antennas] && $round < 2} {
+    if {![repair_antennas -iterations 5]} {
+        break
+    }
+    detailed_route \
+        -bottom_routing_layer met1 \
+        -top_routing_layer met4 \
+        -droute_end_iter 30 \
+        -output_drc $stage_dir/drc.rpt \
+        -verbose 1
+    incr round
+}
 check_antennas -report_file $stage_dir/antenna.rpt
 
 # ----------------------------------------------------------------------------

@@ -60,7 +60,7 @@ if {$setup < 0 || $hold < 0 || $slew || $cap || $antennas} {
         dict set before [$inst getName] [$inst getMaster]
     }
 
-    global_route -start_incremental
+    global_route -start_incremental -allow_congestion
     repair_design
     repair_timing -setup -repair_tns 100
     # scan_en is released for hold repair, so the shift links from each Q to
@@ -94,8 +94,8 @@ if {$setup < 0 || $hold < 0 || $slew || $cap || $antennas} {
             }
         }
     }
-    global_route -end_incremental
-    repair_antennas -iterations 5 -ratio_margin 30
+    global_route -end_incremental -allow_congestion
+    repair_antennas -iterations 5 -ratio_margin 30 -allow_congestion
     detailed_route -bottom_routing_layer met1 -top_routing_layer met4 \
         -output_drc $stage_dir/drc.rpt -verbose 1
     puts "eco: [llength $changed] new or resized cells"

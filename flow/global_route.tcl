@@ -65,14 +65,20 @@ global_route -end_incremental -allow_congestion \
 # The SRAM view used here gives each input an antenna gate area, so nets
 # into the macros are judged as well.
 repair_antennas -iterations 5 -ratio_margin 30 -allow_congestion
+
+# The diodes are legalized without the padding above, and P13 had two
+# padded cells against a diode, so the placement is legalized once more.
+global_route -start_incremental -allow_congestion
+detailed_placement
+global_route -end_incremental -allow_congestion
 check_antennas -report_file $stage_dir/antenna.rpt
-check_placement -verbose
 
 # ----------------------------------------------------------------------------
 # Write
 # ----------------------------------------------------------------------------
 write_db $stage_dir/eboli_prach.odb
 write_guides $stage_dir/eboli_prach.guide
+check_placement -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max -corner ss -digits 3
 report_worst_slack -min -corner ff -digits 3
