@@ -80,7 +80,6 @@ write_db $stage_dir/eboli_prach.odb
 write_guides $stage_dir/eboli_prach.guide
 check_placement -verbose
 estimate_parasitics -global_routing
-report_worst_slack -max -corner ss -digits 3
-report_worst_slack -min -corner ff -digits 3
-report_tns -digits 3
+puts [format "global route setup WNS %.3f ns, TNS %.1f ns, hold WNS %.3f ns" \
+    [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
 report_design_area
