@@ -16,8 +16,6 @@ set_routing_layers -signal met1-met4 -clock met3-met4
 # Detailed routing
 # ----------------------------------------------------------------------------
 detailed_route \
-    -bottom_routing_layer met1 \
-    -top_routing_layer met4 \
     -droute_end_iter 30 \
     -output_drc $stage_dir/drc.rpt \
     -verbose 1
@@ -33,8 +31,6 @@ while {[check_antennas] && $round < 2} {
         break
     }
     detailed_route \
-        -bottom_routing_layer met1 \
-        -top_routing_layer met4 \
         -droute_end_iter 30 \
         -output_drc $stage_dir/drc.rpt \
         -verbose 1

@@ -96,8 +96,7 @@ if {$setup < 0 || $hold < 0 || $slew || $cap || $antennas} {
     }
     global_route -end_incremental -allow_congestion
     repair_antennas -iterations 5 -ratio_margin 30 -allow_congestion
-    detailed_route -bottom_routing_layer met1 -top_routing_layer met4 \
-        -output_drc $stage_dir/drc.rpt -verbose 1
+    detailed_route -output_drc $stage_dir/drc.rpt -verbose 1
     puts "eco: [llength $changed] new or resized cells"
 
     extract eco
