@@ -588,24 +588,32 @@ which keeps the clock-pin slew under 150 ps at the typical corner.
 The leaf inputs are grouped again, six at most, until one root is left, so
 every tree has four or five levels.
 
-The core tree hangs from the root gate through a trunk of clkbuf_16 at
-steps of at most 1,700 um from the corner to the root. The sample, fronthaul
-and register trees hang from their ports, with a clkbuf_16 at the pin when
-the root is more than 300 um away. After the trees are built, branches
-that arrive early get delay cells at their inputs, first one level above
-the leaves and then at the leaves, until every leaf lies within the skew
-window less 0.1 ns of the latest one. The eleven flops on the
-ungated core clock get delay cells and a clkbuf_4 on their own clock pins
-to meet the core mean, and delay cells at the root bring each tree to its
-insertion target where the tree alone is faster.
+The core tree stops at its second level (501 leaves under 128 buffers on
+P14), and those buffers are grouped again, six at most, into 32 groups.
+Each group is reached from the root gate
+on a shortest route by a chain of clkbuf_16 at steps of at most 1,700 um,
+ending at the group's south-west corner, and the chain's last buffer
+drives the group. The chains are taken eight at a time in order of bearing
+from the gate. A hub buffer beside the gate drives one wire to a branch
+point on a shortest route to all eight, where their chains start. The
+sample, fronthaul and register trees hang from their ports, with a
+clkbuf_16 at the pin when the root is more than 300 um away.
 
-The core target of 4.0 ns is close to what the floorplan allows. The
-farthest core sinks lie about 5.8 mm of routing from the corner pin, and a
-chain of clkbuf_16 covers about 1.9 mm per nanosecond at the slow corner,
-so a tree that reaches them in 4.0 ns needs every stage on the path to the
-far corner to carry the clock forward. A balanced tree with its root at the
-centre of the core logic does not, because the clock first travels to the
-centre.
+After the trees are built, the core groups are balanced first. Branches
+that arrive early then get delay cells at their inputs, one level above
+the leaves and then at the leaves, until every leaf lies within the skew
+window less 0.1 ns of the latest one. The eleven flops on the ungated core
+clock get delay cells and a clkbuf_4 on their own clock pins to meet the
+core mean. Delay cells at the root bring each tree to its insertion target
+where the tree alone is faster. The core is aimed at 3.96 ns and stops
+within one clkbuf_2 (0.19 ns) of it, because detailed placement later adds
+0.04 to 0.06 ns.
+
+The core target of 4.0 ns is close to what the floorplan allows. The core
+sinks lie 2.0 to 4.9 mm of routing from the corner pin, and a chain of
+clkbuf_16 covers about 1.9 mm per nanosecond at the slow corner. A tree
+balanced from the centre of the core logic sends the clock out to the
+centre and back, and gave a mean of 5.23 ns on the same placement.
 
 7 Resets
 ========

@@ -99,7 +99,8 @@ proc driving_inst {pin} {
     error "no driver found for [get_full_name $pin]"
 }
 
-proc build_tree {name pins leaf_size leaf_span fanout} {
+# A tree stops at level top, if given, and returns that level's nodes
+proc build_tree {name pins leaf_size leaf_span fanout {top 99}} {
     set items [lmap pin $pins {concat [list $pin] [pin_location $pin]}]
     set level 0
     set limit $leaf_size
@@ -134,6 +135,9 @@ proc build_tree {name pins leaf_size leaf_span fanout} {
         puts [format "tree %-8s level %d: %4d buffers (%s)" $name $level [llength $next] $cell]
         if {[llength $next] == 1} {
             return [lindex $next 0]
+        }
+        if {$level == $top} {
+            return $next
         }
         set items $next
         set limit $fanout
@@ -181,37 +185,72 @@ foreach pin [get_pins -of_objects [get_nets core_clk] -filter "direction == inpu
 }
 
 set roots [dict create]
-dict set roots core_clk [build_tree core_clk \
-    [get_pins -of_objects [get_nets [$gated_net getName]] -filter "direction == input"] 28 150 6]
+set core_nodes [build_tree core_clk \
+    [get_pins -of_objects [get_nets [$gated_net getName]] -filter "direction == input"] 28 150 6 1]
 foreach clock {smp_clk fh_clk pclk} {
     dict set roots $clock [build_tree $clock \
         [get_pins -of_objects [get_nets $clock] -filter "direction == input"] 28 150 6]
 }
 
 # ----------------------------------------------------------------------------
-# Core trunk
+# Core spokes
 # ----------------------------------------------------------------------------
-# The root gate stands at the corner pin, and the core tree's root about
-# 3.3 mm of routing away. A chain of clkbuf_16, the first beside the gate
-# and the others at even steps of at most 1,700 um, carries the gated clock
-# between them. Steps of 830 um took 0.25 ns more on P6 than steps of
-# 1,670 um, because at the slow corner the buffer's own delay outweighs
-# the wire's. Each insertion takes the driver's side of the net, so the
-# tree's root stays on the gated net.
-lassign [dict get $roots core_clk] root_pin root_x root_y
+# The core sinks lie 2 to 4.9 mm of routing from the root gate. A trunk to
+# the centre of the core logic and a tree balanced from there gave a mean of
+# 5.23 ns at ss, since half the clock's path ran out to the centre and back.
+# Every group is therefore reached from the gate on a shortest route.
+#
+# The core tree stops one level above the leaves, and its nodes are grouped
+# again, six at most. A chain of clkbuf_16 at even steps of at most 1,700 um
+# runs to each group's south-west corner, and its last buffer drives the
+# last step and the group together, which saves a level. The groups are
+# taken eight at a time in order of bearing from the gate. A hub beside the
+# gate drives one wire to the branch point of the eight, the farthest point
+# within 1,700 um that lies on a shortest route to each, and their chains
+# start there. Steps of 830 um took 0.25 ns more on P6 than steps of
+# 1,670 um, because at the slow corner the buffer's own delay outweighs the
+# wire's.
 set gate_x [expr {[[$gate getBBox] xMin] / $microns}]
 set gate_y [expr {[[$gate getBBox] yMin] / $microns}]
-set trunk_length [expr {abs($root_x - $gate_x) + abs($root_y - $gate_y)}]
-set trunk_stages [expr {int(ceil($trunk_length / 1700.0))}]
-for {set stage 0} {$stage < $trunk_stages} {incr stage} {
-    set fraction [expr {double($stage) / $trunk_stages}]
-    set x [expr {$gate_x + $fraction * ($root_x - $gate_x)}]
-    set y [expr {$gate_y + $fraction * ($root_y - $gate_y)}]
-    insert_buffer -net [get_nets [$gated_net getName]] -buffer_cell sky130_fd_sc_hd__clkbuf_16 \
-        -location [list $x $y] -buffer_name core_trunk_$stage -net_name core_trunk_$stage
+set core_groups [lsort -real -index 3 [lmap group [bisect $core_nodes 6] {
+    set x [tcl::mathfunc::min {*}[lmap item $group {lindex $item 1}]]
+    set y [tcl::mathfunc::min {*}[lmap item $group {lindex $item 2}]]
+    list [lmap item $group {lindex $item 0}] $x $y [expr {atan2($y - $gate_y, $x - $gate_x)}]
+}]]
+
+set hubs 0
+set chain_buffers 0
+for {set first 0} {$first < [llength $core_groups]} {incr first 8} {
+    set hub_groups [lrange $core_groups $first [expr {$first + 7}]]
+    set reach_x [expr {max(0.0, [tcl::mathfunc::min {*}[lmap group $hub_groups {lindex $group 1}]] - $gate_x)}]
+    set reach_y [expr {max(0.0, [tcl::mathfunc::min {*}[lmap group $hub_groups {lindex $group 2}]] - $gate_y)}]
+    set scale [expr {min(1.0, 1700.0 / max(1.0, $reach_x + $reach_y))}]
+    set branch_x [expr {$gate_x + $scale * $reach_x}]
+    set branch_y [expr {$gate_y + $scale * $reach_y}]
+    set starts {}
+    foreach group $hub_groups {
+        lassign $group pins corner_x corner_y
+        set length [expr {abs($corner_x - $branch_x) + abs($corner_y - $branch_y)}]
+        set stages [expr {max(1, int(ceil($length / 1700.0)))}]
+        set name core_clk_tree_2
+        for {set stage [expr {$stages - 1}]} {$stage >= 0} {incr stage -1} {
+            set fraction [expr {double($stage) / $stages}]
+            set x [expr {$branch_x + $fraction * ($corner_x - $branch_x)}]
+            set y [expr {$branch_y + $fraction * ($corner_y - $branch_y)}]
+            insert_buffer -load_pins $pins -buffer_cell sky130_fd_sc_hd__clkbuf_16 -location [list $x $y] \
+                -buffer_name $name -net_name $name
+            set pins [list [get_pins [[driving_inst [lindex $pins 0]] getName]/A]]
+            set name core_spoke_${hubs}_$stage
+            incr chain_buffers
+        }
+        lappend starts {*}$pins
+    }
+    insert_buffer -load_pins $starts -buffer_cell sky130_fd_sc_hd__clkbuf_16 -location [list $gate_x $gate_y] \
+        -buffer_name core_hub_$hubs -net_name core_hub_$hubs
+    puts [format "core hub %d: branch at (%.0f, %.0f), %d groups" $hubs $branch_x $branch_y [llength $hub_groups]]
+    incr hubs
 }
-puts [format "core trunk: %d clkbuf_16 over %.0f um from (%.0f, %.0f) to (%.0f, %.0f)" \
-    $trunk_stages $trunk_length $gate_x $gate_y $root_x $root_y]
+puts [format "core spokes: %d groups, %d hubs, %d clkbuf_16 in chains" [llength $core_groups] $hubs $chain_buffers]
 
 # ----------------------------------------------------------------------------
 # Port buffers
@@ -288,6 +327,9 @@ proc balance_level {clock level spread} {
         $clock $level [llength $nodes] $latest $padded]
 }
 
+# The chains arrive over 1.5 ns apart, so the core's groups are balanced
+# first, with one delay cell string per early group
+balance_level core_clk 2 0.4
 foreach {clock window} {core_clk 0.6 smp_clk 0.5 fh_clk 0.5 pclk 0.5} {
     balance_level $clock 1 [expr {$window - 0.2}]
     balance_level $clock 0 [expr {$window - 0.1}]
@@ -316,21 +358,24 @@ puts [format "control flops: %d delay cells, %.3f against the mean %.3f" \
 # ----------------------------------------------------------------------------
 # Delay cells go between each port and its tree. For core_clk that is ahead
 # of the root gate, so the gated tree and the control flops move together.
-proc add_root_delay {clock target} {
+proc add_root_delay {clock target {least 0.1}} {
     set location [inst_location [[ord::get_db_block] findBTerm $clock]]
     set pins   [sink_pins $clock]
     set before [mean_latency $pins]
     for {set count 0} {$count < 40} {incr count} {
         set short [expr {$target - [mean_latency $pins]}]
-        if {$short < 0.1} break
+        if {$short < $least} break
         insert_buffer -net [get_nets $clock] -buffer_cell [delay_cell $short] -location $location \
             -buffer_name ${clock}_root_delay -net_name ${clock}_root_delay
     }
-    puts [format "root delay %-8s insertion %.3f, %2d cells, %.3f ns (target %.1f)" \
+    puts [format "root delay %-8s insertion %.3f, %2d cells, %.3f ns (target %.2f)" \
         $clock $before $count [mean_latency $pins] $target]
 }
 
-add_root_delay core_clk 4.0
+# A clkbuf_2 ahead of the core gate adds 0.19 ns and detailed placement
+# later adds 0.04 to 0.06 ns, so the core is aimed 0.04 ns low and stops
+# within one cell of that rather than overshoot 4.0 ns
+add_root_delay core_clk 3.96 0.19
 foreach clock {smp_clk fh_clk pclk} {
     add_root_delay $clock 3.0
 }

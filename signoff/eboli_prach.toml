@@ -4,6 +4,9 @@
 
 include = ["signoff/eboli_prach.limits.toml", "signoff/power_sources.toml"]
 design  = "design.json"
+# A flat block of 88,000 cells and ten SRAMs on 8.2 mm2: every tool's
+# time-out is tripled
+patience = 3
 
 # ----------------------------------------------------------------------------
 # Modes
