@@ -34,6 +34,13 @@ gives each run's furthest stage and its figures.
    S1   73,024        tree      -0.565    -0.722     +0.045     47,298    --    974,357 um2
    P10  73,024        scan      -3.971    -147.4     +0.032     24,936    --    913,711 um2
    P10  73,024        tree      +0.027    0.000      +0.045     --        --    962,998 um2
+   P13  73,024        scan      -1.599    -11.3      +0.046     1,234     --    911,265 um2
+   P13  73,024        tree      +0.020    0.000      +0.045     --        --    960,694 um2
+   P13  73,024        global    -0.248    -0.3       -0.008     95        --    --
+                      route
+   C3   73,024        tree      +0.020    0.000      +0.044     --        --    --
+   P14  73,024        global    -0.421    -1.3       +0.034     193       --    994,103 um2
+                      route
    ==== ============= ========= ========= ========== ========== ========= ===== ============
 
 Cell area counts standard cells and taps, without the ten SRAMs
@@ -42,7 +49,10 @@ not a routed result. DRC is counted only after detailed routing. From P6 on,
 runs use 8 threads and the RTL of commit 57c21f9 (73,024 cells with the 16
 scan ports). Tree rows give slack after the tree and its repair, with
 propagated clocks and estimated wires; C2 is the tree stage on P4's
-placement. S1's TNS is the sum over its two failing groups.
+placement. S1's TNS is the sum over its two failing groups. Global route
+rows give the first pass's overflow after 30 rounds, and P13's slack is
+that of the repair before the antenna diodes, since its final report
+stopped (section 17).
 
 2 P2 results
 ============
@@ -551,3 +561,251 @@ exactly the limit of 4 cycles in every case; a real synchronizer that
 resolves late would give 5. ``scan_out`` is unknown after reset in this
 check, because the chains end on flops without reset, and it is not
 counted as a control output.
+
+17 P13: the placement fixes in the flow, first routed database
+=============================================================
+
+P13 is the flow of commit 22cf435 onwards, which takes P12's two placement
+fixes into the scripts: capture banks 180 um apart and the sample FIFO's
+storage free of the strip. Placement, stitching and the tree ran with 8
+threads and gave the same stitched figures as P12:
+
+.. code-block:: text
+
+   scan placed setup WNS -1.584 ns to -1.599 ns, TNS -10.7 ns to -11.3 ns, hold WNS 0.050 ns to 0.046 ns
+   Total          3369398        650529           19.31%             6 /  8 / 1234
+
+After the tree and its repair every group meets setup at ss and hold at
+ff (core_clk +0.070 ns, smp_clk +0.020 ns, hold +0.045 ns at ff). The core
+tree is the one of P10, with two trunk buffers over 3,260 um.
+
+Global routing needed three fixes before it completed. Each was a flow
+error found on this run, not a design limit:
+
+.. table:: P13 global route stops
+
+   ================================ ================================ ============
+   Tool line                        Cause and fix                    Commit
+   ================================ ================================ ============
+   ``GRT-0232 Routing congestion    every global_route call resets   da1f731
+   too high`` in repair_design      -allow_congestion; repeated on
+                                    the incremental calls
+   ``DPL-0033 detailed placement    antenna diodes stood against     5c0726b
+   checks failed`` (padding, 2      padded cells; legalized again
+   cells)                           after the diodes
+   ``STA-0562 report_worst_slack    the flag does not exist in this  115dfd5
+   -corner``                        OpenROAD; figures from the STA
+   ================================ ================================ ============
+
+The last stop came after the database and guides were written, and only
+the report lines changed, so the stage's key was written for the fixed
+script instead of repeating 25 minutes of routing. The first pass left 95
+overflow after 30 rounds, against 27,472 for P10:
+
+.. code-block:: text
+
+   met1           1097281        210747           19.21%             0 /  0 /  0
+   met2           1144160        259518           22.68%             0 /  1 /  6
+   met3            989115        134748           13.62%             2 /  0 / 85
+   met4            667824         64484            9.66%             1 /  1 /  4
+   Total          3898380        669497           17.17%             3 /  2 / 95
+
+The rest lies in single routing cells at the SRAMs' pin edges (the top
+edge of u_cap_a0_1 and a port 1 pin row of u_work_0), which the detailed
+router can resolve. Repair on the routed estimates left setup at -0.248 ns
+(two endpoints in the Farrow multiplier, smp_clk) and hold at -0.008 ns.
+Antenna repair inserted 10,932 diodes over five rounds, from 1,754
+violating nets to 11.
+
+18 C3: core spokes from the root gate
+=====================================
+
+C3 rebuilt P13's trees from its stitched database with a changed core
+tree, with 3 threads in a build folder of its own. Its unchanged first run
+gave P13's tree figures exactly (same slack in every group), and the
+insertion measure then read:
+
+.. code-block:: text
+
+   insertion core_clk ss sinks  6856  mean  5.230 (target 4.0)  window 0.595 (limit 0.6, 5.025 to 5.620)  fail
+   insertion smp_clk  ss sinks  7584  mean  3.083 (target 3.0)  window 0.320 (limit 0.5, 2.938 to 3.258)  pass
+   insertion fh_clk   ss sinks    74  mean  2.924 (target 3.0)  window 0.461 (limit 0.5, 2.829 to 3.290)  pass
+   insertion pclk     ss sinks   230  mean  2.942 (target 3.0)  window 0.267 (limit 0.5, 2.803 to 3.070)  pass
+
+The best trial, t4, read:
+
+.. code-block:: text
+
+   insertion core_clk ss sinks  6856  mean  3.884 (target 4.0)  window 0.544 (limit 0.6, 3.678 to 4.221)  pass
+   insertion core_clk ff sinks  6856  mean  1.646 (target   -)  window 0.375 (limit 0.6, 1.452 to 1.827)  pass
+
+A walk of a typical core sink (5.20 ns, x 3,075 um, y 1,054 um) shows
+where the time goes. The port and gate take 0.37 ns and the two trunk
+stages 1.49 ns. The tree root at the core's centre and the next three
+levels then take 0.74, 0.70, 0.66 and 0.41 ns, because they drive nets of
+0.9 to 1.7 mm half-perimeter with slow edges, and move the clock only
+about 0.9 mm on. The earliest sink (x 930 um, y 1,242 um) is 2.2 mm from
+the gate but is reached through the centre, 4.5 mm of routing.
+
+The change stops the core tree one level above the leaves and groups the
+32 nodes there again, six at most. A chain of clkbuf_16 at steps of at most
+1,700 um runs from the gate to each group's south-west corner, and its
+last buffer drives the group directly. The chains are taken eight at a
+time by bearing, and a hub beside the gate drives one wire to a branch
+point that lies on a shortest route to all eight. The groups are balanced
+first, and the core root delay is aimed at 3.96 ns and stops within one
+clkbuf_2 of it, because the specification holds the mean to 4.0 ns within
+0.2 ns.
+
+.. table:: C3 trials, placement parasitics, ss
+
+   ===== ================================ ============= ============ ========= ======== ========
+   Trial Change                           core mean     core window  core      hold ff  Clock
+                                          (ns)          (ns)         setup              buffers
+   ===== ================================ ============= ============ ========= ======== ========
+   base  none                             5.230         0.595        +0.070    +0.045   1,453
+   t1    one chain from the gate to each  4.043         0.413        +0.126    +0.038   1,523
+         level-2 node, four hubs
+   t2    groups of eight share a hub      4.041         0.428        +0.023    +0.042   1,492
+         wire to a branch point
+   t3    group buffer at the south-west   4.017         0.472        +0.032    +0.038   1,494
+         corner of its loads
+   t4    level-2 buffer dropped, root     3.884         0.544        +0.029    +0.044   1,462
+         delay aimed at 3.96 ns
+   ===== ================================ ============= ============ ========= ======== ========
+
+smp_clk, fh_clk and pclk and the worst setup slack (+0.020 ns, smp_clk)
+were the same in every trial. t4 was run a second time from its final
+script and gave identical figures. Hold repair added 96 buffers in t4,
+against 39 in the base. The chains add about 60 to 80 mm of met3 and met4
+clock wire, which no trial routed, and the window at ss has 0.056 ns left;
+its latest sink sits behind a level-1 balance clkbuf_2 with a slow input
+edge.
+
+19 P14: C3's tree on P13's placement
+====================================
+
+P14 took C3's tree (commit d840ecc) from P13's stitched database through
+global routing, in a clone of its own with 8 threads. The tree stage gave
+the figures of trial t4 (core_clk setup +0.029 ns, smp_clk +0.020 ns, hold
++0.044 ns at ff), with the builder's own core mean at 3.821 ns after the
+root delay.
+
+Global routing behaved as in P13. The first pass left 193 overflow, again
+in single cells at the SRAM pin edges, and repair on the routed estimates
+met setup (+0.003 ns) and hold (+0.051 ns). Antenna diodes and the
+legalization after them took setup back to -0.421 ns (TNS -1.3 ns), with
+hold at +0.034 ns and 5 nets left with antenna violations:
+
+.. code-block:: text
+
+   Total          3898359        675668           17.33%             2 /  3 / 193
+   global route setup WNS -0.421 ns, TNS -1.3 ns, hold WNS 0.034 ns
+   Design area 3839488 um2 47% utilization.
+
+20 P13: detailed routing
+========================
+
+The first detailed route of P13 stopped at once on ``DRT-0509
+-bottom_routing_layer is deprecated``; the layers now come from
+set_routing_layers (commit 6669d65). The second started at 17:53 with 12
+threads and took 2 h 14 min for its 31 iterations. The router's own
+summary of each iteration is below (DRT-0199 and DRT-0267):
+
+.. table:: P13 detailed routing by iteration
+
+   ========= ============ ========= ========= ============ =========
+   Iteration Violations   Elapsed   Iteration Violations   Elapsed
+   ========= ============ ========= ========= ============ =========
+   0         62,119       9.0 min   16        68           2.8 min
+   1         35,441       8.3 min   17        68           4.5 min
+   2         32,931       7.7 min   18        36           0.7 min
+   3         8,637        11.3 min  19        29           0.3 min
+   4         2,947        5.7 min   20        26           0.7 min
+   5         1,561        4.2 min   21 to 24  24 to 23     0.4 min
+   6         896          2.7 min   25        23           2.2 min
+   7         687          2.4 min   26, 27    22           0.2 min
+   8         582          4.5 min   28        4            3.5 min
+   9         509          8.8 min   29        4            0.1 min
+   10        261          7.3 min   30        4            0.2 min
+   11        228          5.8 min
+   12        105          6.4 min
+   13        97           4.5 min
+   14        88           15.4 min
+   15        77           13.5 min
+   ========= ============ ========= ========= ============ =========
+
+In iterations 14 and 15 one worker took the whole time (CPU time equal to
+elapsed time). The four violations left are met1 shorts in one cluster of
+the south band, below u_work_1:
+
+.. code-block:: text
+
+   violation type: Short
+           srcs: net:net5024 net:_029652_
+           bbox = (2753.2600, 427.8200) - (2753.4000, 427.9600) on Layer met1
+   violation type: Short
+           srcs: net:net5368 net:_031036_
+           bbox = (2729.8000, 414.9000) - (2729.9400, 415.0400) on Layer met1
+
+That cluster is the dense patch at the lower right of the layout picture.
+The first-pass global congestion lay elsewhere, along the top edges of
+u_cap_a0_1 and of the lower working row, where port 1's pins stand, so the
+router cleared those. After routing, check_antennas found 143 nets over
+their ratio. The stage's antenna round put in 449 diodes and 4 jumpers and
+routed again, from 9,987 violations down to 2,332 after three iterations,
+when the session's runs ended. The stage wrote no database, so the ECO
+stage, fill and GDS have not run.
+
+21 Logic sign-off on P13's global route database
+================================================
+
+With no routed database, the netlist checks of the sign-off were run on
+P13's global route database through a copy of the configuration that
+points at it. The first probe stopped in every netlist check:
+
+.. code-block:: text
+
+   ERROR rtl          0 of 1 items passed, 14 s
+           error run: yosys exited with 1: .../layout/final.v:284182: ERROR: Cannot add cell
+           `\core_clk_balance_delay10504' because a signal with the same name was already created
+
+The tree stage names each new net after its buffer, and 1,516 nets share
+a name with a cell. The finish stage now renames them before the netlists
+are written (commit 4c03b13). A copy of the database with the same
+renaming then passed:
+
+.. code-block:: text
+
+   PASS  structure    7 of 7 items passed, 23 s
+   PASS  equiv        6 of 6 items passed, 34 s
+   PASS  crossings    9 of 9 items passed, 100 s
+   PASS  rtl          6 of 6 items passed, 492 s
+   PASS  size         2 of 2 items passed, 14 s
+   PASS  gatesim      24 of 24 items passed, 615 s
+
+Gatesim ran every bench run on the synthesized netlist and on this one,
+from random starts and from all ones. Equivalence and the RTL comparison
+hold scan_en at 0 and leave the
+scan_out ports out, as the configuration's scan entry states. These pass
+on a database without the ECO stage's changes and without fill, so they
+stand in for the final netlist only until one exists.
+
+22 P15: larger layer margins at global routing
+==============================================
+
+P15 repeated P14's global routing with layer margins of 0.45, 0.35 and 0.15
+on met1 to met3 (met4 0.1), to leave the detailed router more room. The
+first pass took 16.7 minutes and ended with 1,895 overflow, against 193,
+with 13% more wire:
+
+.. code-block:: text
+
+   met1            845476        221773           26.23%             3 /  1 / 614
+   met2            950667        285590           30.04%             1 /  3 / 450
+   met3            887817        155730           17.54%             3 /  1 / 626
+   met4            667824         94183           14.10%             1 /  2 / 205
+   Total          3351784        757276           22.59%             8 /  7 / 1895
+
+The margins of 0.3, 0.25, 0.1 and 0.1 are kept, and the run was stopped
+before its repair.
