@@ -703,6 +703,10 @@ hold at +0.034 ns and 5 nets left with antenna violations:
    global route setup WNS -0.421 ns, TNS -1.3 ns, hold WNS 0.034 ns
    Design area 3839488 um2 47% utilization.
 
+P14's detailed routing ran beside P13's with 8 threads from 19:10. It
+followed P13's course (51,938 violations after the first pass, 121 after
+15 iterations) and was stopped unfinished at 21:05.
+
 20 P13: detailed routing
 ========================
 
@@ -752,10 +756,15 @@ That cluster is the dense patch at the lower right of the layout picture.
 The first-pass global congestion lay elsewhere, along the top edges of
 u_cap_a0_1 and of the lower working row, where port 1's pins stand, so the
 router cleared those. After routing, check_antennas found 143 nets over
-their ratio. The stage's antenna round put in 449 diodes and 4 jumpers and
-routed again, from 9,987 violations down to 2,332 after three iterations,
-when the session's runs ended. The stage wrote no database, so the ECO
-stage, fill and GDS have not run.
+their ratio. The stage's first antenna round put in 449 diodes and 4
+jumpers and routed again in 31 iterations, from 9,987 violations to 6.
+check_antennas then found 17 nets, and the second round added 263 more
+diodes over five passes and was routing again (1,264 violations after its
+first iteration) at 21:05, when the runs were stopped so that the session
+could end. The stage wrote no database, so the ECO stage, fill and GDS have
+not run. Each antenna round costs a whole detailed route here; the stage
+should repair antennas with more margin at global routing, or once after
+detailed routing without a second round.
 
 21 Logic sign-off on P13's global route database
 ================================================
