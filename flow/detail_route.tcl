@@ -24,9 +24,12 @@ detailed_route \
 # Antennas
 # ----------------------------------------------------------------------------
 # Nets that still break a ratio on the routed wires get diodes, and the
-# router then mends only the nets that changed.
+# router then mends only the nets that changed. One round only: on P13 each
+# round cost a whole detailed route (30 to 60 minutes), and a second round
+# was still routing 263 diodes after its first pass. What is left goes to the
+# ECO stage, which repairs antennas together with timing in one reroute.
 set round 0
-while {[check_antennas] && $round < 2} {
+while {[check_antennas] && $round < 1} {
     if {![repair_antennas -iterations 5]} {
         break
     }
