@@ -16,10 +16,28 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set_placement_padding -masters {sky130_fd_sc_hd__o21ai_0 sky130_fd_sc_hd__and2_0} -left 1 -right 1
 
 # ----------------------------------------------------------------------------
+# Net names
+# ----------------------------------------------------------------------------
+# The tree stage gave each new net the name of its buffer (1,516 on P13),
+# and Yosys refuses a netlist in which a cell and a wire share a name, so
+# those nets are renamed before parasitics and netlists are written.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] ne "NULL"} {
+        $net rename ${name}_net
+        incr renamed
+    }
+}
+puts "eco: $renamed nets renamed apart from their buffers"
+
+# ----------------------------------------------------------------------------
 # Extracted parasitics
 # ----------------------------------------------------------------------------
+define_process_corner -ext_model_index 0 X
+
 proc extract {name} {
-    define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
     write_spef $::stage_dir/$name.spef
     foreach corner {ss ff} {

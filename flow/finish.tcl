@@ -15,23 +15,6 @@ global_connect
 check_placement -verbose
 
 # ----------------------------------------------------------------------------
-# Net names
-# ----------------------------------------------------------------------------
-# The tree stage gave each new net the name of its buffer (1,516 on P13),
-# and Yosys refuses a netlist in which a cell and a wire share a name, so
-# those nets are renamed before the netlists are written.
-set block [ord::get_db_block]
-set renamed 0
-foreach net [$block getNets] {
-    set name [$net getName]
-    if {[$block findInst $name] ne "NULL"} {
-        $net rename ${name}_net
-        incr renamed
-    }
-}
-puts "finish: $renamed nets renamed apart from their buffers"
-
-# ----------------------------------------------------------------------------
 # Write
 # ----------------------------------------------------------------------------
 write_db      $stage_dir/eboli_prach.odb
