@@ -59,7 +59,9 @@ module eboli_prach_tb;
 
     real  core_period = 12.0;
     bit   core_run    = 1'b1;
+    int   core_steps  = 0;
     bit   smp_run     = 1'b1;
+    bit   fh_run      = 1'b1;
     logic core_clk    = 1'b0;
     logic smp_clk     = 1'b0;
     logic fh_clk      = 1'b0;
@@ -67,6 +69,7 @@ module eboli_prach_tb;
     longint core_cycles = 0;
 
     // A stopped clock finishes its high phase and stays low, so no pulse is cut.
+    // While core_clk is stopped, core_steps gives single pulses on its grid.
     initial begin
         void'($value$plusargs("period_ns=%f", core_period));
         #1.7;
@@ -74,6 +77,10 @@ module eboli_prach_tb;
             #(core_period / 2.0);
             if (core_run || core_clk)
                 core_clk = ~core_clk;
+            else if (core_steps > 0) begin
+                core_steps--;
+                core_clk = 1'b1;
+            end
         end
     end
 
@@ -88,7 +95,11 @@ module eboli_prach_tb;
 
     initial begin
         #3.1;
-        forever #10.0 fh_clk = ~fh_clk;
+        forever begin
+            #10.0;
+            if (fh_run || fh_clk)
+                fh_clk = ~fh_clk;
+        end
     end
 
     initial begin
@@ -1447,6 +1458,101 @@ module eboli_prach_tb;
         expect_overruns(1'b0, 1'b0, "apb");
     endtask
 
+    // ------------------------------------------------------------------------
+    // Root clock gate
+    // ------------------------------------------------------------------------
+
+    // No port shows the gated core clock, so the gate is judged by how many
+    // core_clk pulses a kernel read needs while core_clk is otherwise stopped.
+    // A closed gate costs exactly three more pulses than an open one, taken
+    // by the two synchronizer flops and the enable register.
+    localparam int GATE_OPENING = 3;
+    localparam int STEP_LIMIT   = 40;
+
+    task automatic stepped_kernel_read(int word, output int steps);
+        logic [31:0] rdata;
+        logic        slverr;
+        int          cycles;
+        bit          done = 1'b0;
+        core_run = 1'b0;
+        #(core_period);
+        steps = 0;
+        fork
+            begin
+                apb_access(1'b0, ADDR_KERNEL + 13'(4 * word), 32'h0, rdata, slverr, cycles);
+                done = 1'b1;
+            end
+            begin
+                wait (apb_sel && apb_enable);
+                while (!done && steps < STEP_LIMIT) begin
+                    core_steps = 1;
+                    wait (core_steps == 0);
+                    steps++;
+                    repeat (6) @(posedge pclk);
+                end
+                if (!done) begin
+                    error($sformatf("kernel read not done after %0d core_clk pulses", steps));
+                    core_run = 1'b1;
+                end
+            end
+        join
+        if (slverr !== 1'b0 || rdata !== kern_mem[word])
+            error($sformatf("stepped kernel read of word %0d gave %08x, slverr %0d", word, rdata, slverr));
+    endtask
+
+    task automatic gate_steps(int word, int expected, string where);
+        int    steps;
+        string state;
+        stepped_kernel_read(word, steps);
+        note($sformatf("%s: kernel read after %0d core_clk pulses", where, steps));
+        state = steps < expected ? "open" : "closed";
+        if (steps != expected)
+            error($sformatf("%s: kernel read took %0d core_clk pulses, expected %0d (gate %s)",
+                            where, steps, expected, state));
+    endtask
+
+    // Open, then idle, then kept open by the core side of the fronthaul FIFO alone
+    task automatic gate_check();
+        int open_steps;
+
+        // A held fronthaul reset requests the clock from both sides of the FIFO
+        note("core clock gate");
+        apb_write_check(ADDR_CTRL, ctrl_value | CTRL_FH_RESET);
+        wait_us(1);
+        stepped_kernel_read(5, open_steps);
+        note($sformatf("open gate: kernel read after %0d core_clk pulses", open_steps));
+        core_run = 1'b1;
+        soft_reset_off();
+        wait_status_clear(ST_FH_IN_RESET, 200, "FH_IN_RESET");
+        wait_us(1);
+
+        gate_steps(5, open_steps + GATE_OPENING, "idle");
+
+        // kern_wait has fallen, so at most three more pulses pass the gate
+        core_steps = GATE_OPENING;
+        wait (core_steps == 0);
+        repeat (2) @(posedge pclk);
+        gate_steps(6, open_steps + GATE_OPENING, "three pulses after the kernel read");
+        core_run = 1'b1;
+        wait_us(1);
+
+        // With fh_clk stopped the fronthaul side never answers the core
+        // reset handshake, so only the core side of the FIFO requests the clock.
+        fh_run = 1'b0;
+        apb_write_check(ADDR_CTRL, ctrl_value | CTRL_CORE_RESET);
+        soft_reset_off();
+        wait_status_clear(ST_CORE_IN_RESET, 200, "CORE_IN_RESET");
+        wait_us(1);
+        gate_steps(7, open_steps, "fronthaul FIFO closed on the core side");
+        core_run = 1'b1;
+        fh_run   = 1'b1;
+        wait_us(1);
+
+        gate_steps(5, open_steps + GATE_OPENING, "idle after the handshake");
+        core_run = 1'b1;
+        wait_us(1);
+    endtask
+
     // Clocks stopped and domains reset in mid-stream, then clean occasions
     task automatic test_stop();
         longint restart_cycle;
@@ -1454,6 +1560,7 @@ module eboli_prach_tb;
         start_case("short30k");
         replay(0);
         wait_idle(400);
+        gate_check();
 
         note("core clock stopped for 10 us");
         fork
