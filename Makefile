@@ -132,7 +132,7 @@ $(BUILD)/detail_route/key: $(BUILD)/global_route/key FORCE
 # ----------------------------------------------------------------------------
 eco: $(BUILD)/eco/key
 $(BUILD)/eco/key: $(BUILD)/detail_route/key FORCE
-	$(call stage,$@,flow/eco.tcl flow/load.tcl $(SDC_FILES) \
+	$(call stage,$@,flow/eco.tcl flow/extract.tcl flow/load.tcl $(SDC_FILES) \
 	    $(BUILD)/detail_route/eboli_prach.odb,$(ROUTE_THREADS), \
 	    NUM_THREADS=$(ROUTE_THREADS) STAGE_DIR=$(BUILD)/eco ROUTED_ODB=$(BUILD)/detail_route/eboli_prach.odb \
 	    $(OPENROAD) flow/eco.tcl > $(BUILD)/eco/eco.log 2>&1 \

@@ -35,11 +35,12 @@ puts "eco: $renamed nets renamed apart from their buffers"
 # ----------------------------------------------------------------------------
 # Extracted parasitics
 # ----------------------------------------------------------------------------
-define_process_corner -ext_model_index 0 X
-
+# Extraction reorders each net's wires and drops the router's patches, so it
+# runs in a session of its own on the database as written.
 proc extract {name} {
-    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-    write_spef $::stage_dir/$name.spef
+    write_db $::stage_dir/eboli_prach.odb
+    exec env EXTRACT_ODB=$::stage_dir/eboli_prach.odb EXTRACT_SPEF=$::stage_dir/$name.spef \
+        openroad -no_init -exit flow/extract.tcl >& $::stage_dir/extract_$name.log
     foreach corner {ss ff} {
         read_spef -corner $corner $::stage_dir/$name.spef
     }
