@@ -75,13 +75,15 @@ reset_sync u_core_reset_sync (
 // ----------------------------------------------------------------------------
 
 // One flop per region is placed inside the region, so the released
-// reset reaches every core flop within one cycle.
+// reset reaches every core flop within one cycle. The three flops load the
+// same value, so keep them apart, or flat synthesis merges them into one.
 wire release_clear_n = core_sync_rst_n | test_mode;
 
 reg cap_release;
 reg eng_release;
 reg out_release;
 
+(* keep *)
 always @(posedge core_gclk or negedge release_clear_n) begin
     if (!release_clear_n) begin
         cap_release <= 1'b0;
