@@ -818,3 +818,29 @@ with 13% more wire:
 
 The margins of 0.3, 0.25, 0.1 and 0.1 are kept, and the run was stopped
 before its repair.
+
+23 P16: full routing with one antenna round, cut off
+====================================================
+
+P16 ran ``make final`` on P14's global route database with commit
+5dc20c1, which limits the detailed route stage to one antenna round and
+extracts the ECO stage's parasitics in a session of their own. Its detailed
+routing with 12 threads followed P13's course:
+
+.. table:: P16 detailed routing by iteration
+
+   ========= ============
+   Iteration Violations
+   ========= ============
+   0         62,937
+   1         35,991
+   2         33,559
+   7         974
+   8         700
+   9         612
+   ========= ============
+
+The machine was stopped during iteration 10, about 70 minutes into
+detailed routing, and every run and build result on it was lost. No
+database was written, so P16 gives no routed figures. The next run
+rebuilds from a clean clone.
