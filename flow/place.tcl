@@ -186,7 +186,17 @@ foreach inst [$group getInsts] {
 }
 odb::dbGroup_destroy $group
 odb::dbRegion_destroy $region
+
+# repair_design resizes fixed cells too, and the core reset synchronizer's
+# second stage then grew over a tap (sdfrtp_4 on commit f3dd983). The corner
+# cells are released for legalization and fixed again after it.
+foreach inst $corner_cells {
+    $inst setPlacementStatus PLACED
+}
 detailed_placement
+foreach inst $corner_cells {
+    $inst setPlacementStatus FIRM
+}
 optimize_mirroring
 check_placement -verbose
 
