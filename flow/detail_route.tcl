@@ -23,22 +23,9 @@ detailed_route \
 # ----------------------------------------------------------------------------
 # Antennas
 # ----------------------------------------------------------------------------
-# Nets that still break a ratio on the routed wires get diodes, and the
-# router then mends only the nets that changed. One round only: on P13 each
-# round cost a whole detailed route (30 to 60 minutes), and a second round
-# was still routing 263 diodes after its first pass. What is left goes to the
-# ECO stage, which repairs antennas together with timing in one reroute.
-set round 0
-while {[check_antennas] && $round < 1} {
-    if {![repair_antennas -iterations 5]} {
-        break
-    }
-    detailed_route \
-        -droute_end_iter 30 \
-        -output_drc $stage_dir/drc.rpt \
-        -verbose 1
-    incr round
-}
+# Nets over a ratio are only reported here. Each repair round costs a whole
+# detailed route (30 to 60 minutes on P13), so the ECO stage repairs them
+# together with timing in its one reroute.
 check_antennas -report_file $stage_dir/antenna.rpt
 
 # ----------------------------------------------------------------------------

@@ -105,16 +105,32 @@ if {$setup < 0 || $hold < 0 || $slew || $cap || $antennas} {
             $inst setPlacementStatus PLACED
         }
     }
+    set unrouted {}
     foreach inst $changed {
         foreach term [$inst getITerms] {
             set net [$term getNet]
-            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                lappend unrouted $net
             }
+        }
+    }
+    set unrouted [lsort -unique $unrouted]
+    foreach net $unrouted {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
         }
     }
     global_route -end_incremental -allow_congestion
     repair_antennas -iterations 5 -ratio_margin 30 -allow_congestion
+
+    # The antenna repair draws wires from the guides for every net without
+    # one, and keeps them when the rest of the design is routed, so they are
+    # taken off again before the router sees them as routed.
+    foreach net $unrouted {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
     detailed_route -output_drc $stage_dir/drc.rpt -verbose 1
     puts "eco: [llength $changed] new or resized cells"
 
