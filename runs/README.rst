@@ -844,3 +844,65 @@ The machine was stopped during iteration 10, about 70 minutes into
 detailed routing, and every run and build result on it was lost. No
 database was written, so P16 gives no routed figures. The next run
 rebuilds from a clean clone.
+
+24 P17: make signoff from a clean clone
+=======================================
+
+P17 is ``make signoff`` in a fresh clone on a new machine, with an empty
+build folder. It started from commit f3dd983, which keeps the three core
+region release flops apart, and synthesis then gave 72,988 cells with the
+three flops in the netlist. Placement stopped on a flow error:
+
+.. code-block:: text
+
+   [WARNING DPL-0005] Overlap check failed (1).
+    u_clock_reset.u_core_reset_sync.stage2$_DFF_PN0_ (sky130_fd_sc_hd__sdfrtp_4) overlaps TAP_TAPCELL_ROW_0_6 (sky130_fd_sc_hd__tapvpwrvgnd_1)
+   [ERROR DPL-0033] detailed placement checks failed.
+
+The corner cells are fixed beside the core_clk pin before global
+placement, and repair_design had since resized the reset synchronizer's
+second stage from sdfrtp_1 to sdfrtp_4, which then covered a tap. The
+placement stage now releases the corner cells for legalization and fixes
+them again after it (commit 6f216b2). A trial on the stage's own database
+moved that flop by 0.46 um and passed check_placement. The same clone was
+brought to that commit and ``make signoff`` started again, so synthesis and
+floorplan were kept and every later stage was built from the clean state.
+Before detailed routing began, the clone also took commit 06fdd1b, which
+leaves antenna repair after routing to the ECO stage and takes the guide
+wires off the ECO's unrouted nets. Between them the two commits change only
+the placement, detailed route and ECO scripts and the records.
+
+The table below gives the stage figures up to global routing, from each
+stage's log, with 8 threads.
+
+.. table:: P17 stages to global routing
+
+   ================ ========================================================
+   Stage            Result
+   ================ ========================================================
+   placement        3,755,953 um2 with the SRAMs, 46%
+   scan             16 chains, longest 1,084 flops; setup WNS -1.806 ns,
+                    hold +0.037 ns (placement parasitics)
+   tree             core root delay 3.921 ns (aim 3.96 ns); setup +0.030 ns
+                    and hold +0.050 ns after repair; 47%
+   global route     no overflow in the first pass; setup +0.001 ns and
+                    hold +0.053 ns after repair; 12,821 antenna diodes in
+                    five rounds, 18 nets left over their ratio
+   ================ ========================================================
+
+The insertion measure on the tree stage's database, with placement
+parasitics, met every target:
+
+.. code-block:: text
+
+   insertion core_clk ss sinks  6858  mean  3.988 (target 4.0)  window 0.492 (limit 0.6, 3.758 to 4.250)  pass
+   insertion smp_clk  ss sinks  7584  mean  2.997 (target 3.0)  window 0.317 (limit 0.5, 2.874 to 3.191)  pass
+   insertion fh_clk   ss sinks    74  mean  3.005 (target 3.0)  window 0.334 (limit 0.5, 2.910 to 3.244)  pass
+   insertion pclk     ss sinks   230  mean  3.031 (target 3.0)  window 0.110 (limit 0.5, 2.954 to 3.064)  pass
+
+The global route stage's last line read setup WNS -1.151 ns after the
+diodes. A separate session on the written database and guides, with the
+same estimate from the global routes, read -0.010 ns
+(u_fft_engine.u_butterfly_0.operand_re[15], core_clk), with every other
+group met, so detailed routing was left to run. The difference between the
+two sessions was not traced.
