@@ -121,17 +121,61 @@ if {$setup < 0 || $hold < 0 || $slew || $cap || $antennas} {
         }
     }
     global_route -end_incremental -allow_congestion
-    repair_antennas -iterations 5 -ratio_margin 30 -allow_congestion
+    # One iteration only: from detailed routes the repair warns against more
+    # (GRT-0121), and a second check would draw guide wires on the nets that
+    # the first one rerouted for its diodes.
+    repair_antennas -iterations 1 -ratio_margin 30 -allow_congestion
 
     # The antenna repair draws wires from the guides for every net without
     # one, and keeps them when the rest of the design is routed, so they are
-    # taken off again before the router sees them as routed.
+    # taken off again before the router sees them as routed. The nets of the
+    # new diodes are unrouted with them.
+    foreach inst [$block getInsts] {
+        if {![dict exists $before [$inst getName]]} {
+            foreach term [$inst getITerms] {
+                set net [$term getNet]
+                if {$net ne "NULL" && ![$net isSpecial]} {
+                    lappend unrouted $net
+                }
+            }
+        }
+    }
+    set unrouted [lsort -unique $unrouted]
     foreach net $unrouted {
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
     }
-    detailed_route -output_drc $stage_dir/drc.rpt -verbose 1
+    puts "eco: [llength $unrouted] nets unrouted for the router"
+
+    # The router stops with DRT-1231 where a pin next to a moved or new cell
+    # has lost its access point, on a net that was not touched. That net is
+    # unrouted too and the router starts again, a few times at most.
+    set attempt 0
+    while 1 {
+        incr attempt
+        utl::teeStringBegin
+        set failed [catch {detailed_route -output_drc $stage_dir/drc.rpt -verbose 1} message]
+        set route_log [utl::teeStringEnd]
+        if {!$failed} {
+            break
+        }
+        set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+        if {$attempt >= 4 || [llength $pins] == 0} {
+            error "eco: detailed_route failed (attempt $attempt): $message"
+        }
+        foreach {line pin} $pins {
+            set iterm [$block findITerm $pin]
+            if {$iterm eq "NULL"} {
+                error "eco: no pin $pin in the block, after DRT-1231"
+            }
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            puts "eco: DRT-1231 on $pin, net [$net getName] unrouted, attempt $attempt"
+        }
+    }
     puts "eco: [llength $changed] new or resized cells"
 
     extract eco
