@@ -227,8 +227,15 @@ xstate:
 clock-stop:
 	NETLIST=$(NETLIST) OUT=build/checks/clock_stop scripts/clock_stop_sim.sh
 
-signoff: final signoff-own
-	signoff run $(SIGNOFF) -j $(NUM_THREADS) --out build/signoff 2>&1 | tee build/signoff.log
+# The own checks are simulations of one thread each, so they run beside the
+# command's verdict rather than before it. SIGNOFF_FLAGS=--record writes the
+# run's main figures to runs/signoff.csv, for a run whose figures are to be
+# kept as the record.
+SIGNOFF_FLAGS ?=
+signoff: final
+	$(MAKE) --no-print-directory signoff-own > build/signoff_own.log 2>&1 & own=$$!; \
+	signoff run $(SIGNOFF) -j $(NUM_THREADS) $(SIGNOFF_FLAGS) --out build/signoff 2>&1 | tee build/signoff.log; \
+	wait $$own
 	@cat $(OWN)/summary.txt
 	@! grep -q FAIL $(OWN)/summary.txt && tail -1 build/signoff.log | grep -q "SIGNOFF PASS"
 
