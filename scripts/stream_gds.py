@@ -16,6 +16,10 @@ lefdef = options.lefdef_config
 lefdef.lef_files = lefs.split(",")
 lefdef.macro_layout_files = layouts.split(",")
 lefdef.read_lef_with_def = False
+# The SRAM's LEF has no FOREIGN statement, and by default a macro without
+# one is drawn from its LEF (pins and obstructions only). Every macro is
+# taken from the layout files instead.
+lefdef.macro_resolution_mode = 2
 
 layout = pya.Layout()
 layout.read(def_file, options)
@@ -27,6 +31,29 @@ for cell in layout.each_cell():
         missing.append(cell.name)
 if missing:
     raise RuntimeError("cells without layout: " + ", ".join(sorted(missing)[:10]))
+
+# Every cell that a layout file holds must have come over whole: the same
+# child cells and the same shapes on each layer as in that file
+def signature(lay, cell):
+    shapes = {}
+    for index in lay.layer_indexes():
+        count = cell.shapes(index).size()
+        if count:
+            info = lay.get_info(index)
+            shapes[(info.layer, info.datatype)] = count
+    children = sorted(lay.cell(child).name for child in cell.each_child_cell())
+    return shapes, children
+
+differ = []
+for path in layouts.split(","):
+    source = pya.Layout()
+    source.read(path)
+    for cell in source.each_cell():
+        ours = layout.cell(cell.name)
+        if ours is not None and signature(layout, ours) != signature(source, cell):
+            differ.append(cell.name)
+if differ:
+    raise RuntimeError("cells that differ from their layout files: " + ", ".join(sorted(differ)[:10]))
 
 top = layout.top_cell()
 if top.name != "eboli_prach":
