@@ -148,6 +148,9 @@ if {$setup < 0 || $hold < 0 || $slew || $cap || $antennas} {
     }
     puts "eco: [llength $unrouted] nets unrouted for the router"
 
+    # The reroute keeps the routed wires and runs three iterations: the new
+    # and unrouted nets, then two rounds on what is left, which bounds its
+    # time on a database that still has violations (see detail_route.tcl).
     # The router stops with DRT-1231 where a pin next to a moved or new cell
     # has lost its access point, on a net that was not touched. That net is
     # unrouted too and the router starts again, a few times at most.
@@ -155,7 +158,7 @@ if {$setup < 0 || $hold < 0 || $slew || $cap || $antennas} {
     while 1 {
         incr attempt
         utl::teeStringBegin
-        set failed [catch {detailed_route -output_drc $stage_dir/drc.rpt -verbose 1} message]
+        set failed [catch {detailed_route -droute_end_iter 3 -output_drc $stage_dir/drc.rpt -verbose 1} message]
         set route_log [utl::teeStringEnd]
         if {!$failed} {
             break
