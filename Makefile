@@ -145,6 +145,9 @@ PLATFORM  := $(FLOW_HOME)/platforms/sky130hd
 CELL_GDS  := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
 SRAM_GDS  := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM).gds
 GDS_LEFS  := $(PLATFORM)/lef/sky130_fd_sc_hd.tlef,$(PLATFORM)/lef/sky130_fd_sc_hd_merged.lef,$(abspath $(VIEWS_DIR))/$(SRAM).lef
+# Lists with commas are held in variables: a literal comma inside $(call)
+# would end the argument there
+GDS_FILES := $(CELL_GDS),$(SRAM_GDS)
 
 final: $(BUILD)/final/key
 $(BUILD)/final/key: $(BUILD)/eco/key FORCE
@@ -154,7 +157,7 @@ $(BUILD)/final/key: $(BUILD)/eco/key FORCE
 	    $(OPENROAD) flow/finish.tcl > $(BUILD)/final/finish.log 2>&1 \
 	    && klayout -b -r scripts/stream_gds.py -rd tech=$(PLATFORM)/sky130hd.lyt \
 	        -rd def_file=$(BUILD)/final/eboli_prach.def -rd gds=$(BUILD)/final/eboli_prach.gds \
-	        -rd lefs=$(GDS_LEFS) -rd layouts=$(CELL_GDS),$(SRAM_GDS) \
+	        -rd lefs=$(GDS_LEFS) -rd layouts=$(GDS_FILES) \
 	        > $(BUILD)/final/gds.log 2>&1 \
 	    || { tail -20 $(BUILD)/final/finish.log $(BUILD)/final/gds.log; false; })
 
