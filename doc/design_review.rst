@@ -95,23 +95,34 @@ that gave them (runs/README.rst).
    R7    The scan shift simulation passes on P10's stitched netlist, all
          16 chains and 14,724 flops, with rst_n high and with rst_n low.
          Both soft-reset flops sit on chain 15 and shift ones through
-         without clearing any synchronizer. It has not yet run on a final
-         netlist.
+         without clearing any synchronizer. On P19's final netlist the
+         same simulation passes again (make signoff's own checks).
    R8    After the tree and repair of P10 every core path meets setup at
          ss (+0.154 ns, estimated wires, 5% derate, 0.36 ns uncertainty).
-         Sign-off timing on extracted parasitics has not been run.
+         Sign-off timing on P19's extracted layout misses setup in func
+         at ss by 3.258 ns on 51 of 33,174 endpoints (worst
+         u_fft_engine.dp_even to work3_p0_din[15]); every other group,
+         mode and corner meets, and hold meets everywhere. P19's routing
+         is unfinished (12,726 router violations after its ECO), so this
+         is not yet a judgement of the stage depth.
    R9    Every crossing carries a set_max_delay of the smaller period; the
          worst such path has 2.667 ns of slack at ss in P10 after the tree.
-         The sign-off crossings check passes on P6's stitched database with
-         every crossing listed by scheme.
+         The sign-off crossings check passes on P6's stitched database and
+         on P19's final netlist (9 of 9), with every crossing listed by
+         scheme.
    R10   The first synthesis has 72,236 cells at BUTTERFLIES 2; the
          transform takes 13,472 and 2,948 cycles against 15,000 and 3,500.
    R11   Every SRAM pin is registered at the macro in the RTL. No SRAM path
          is among the failing paths of P10's placement, and none fails
-         after its tree.
+         after its tree. On P19's routed layout the worst setup path does
+         not touch an SRAM, but SRAM outputs drive more than their view
+         allows at tt and ff (worst u_work_0.u_macro/dout1[28], 351.9 fF
+         against 27.56 fF at tt): a miss, listed under electrical.
    R12   The grid ends at met4 and the floorplan's power-grid check
          passes. The IR check's feed points are the chip's strap crossings
-         (1,965 points). Sign-off routing and IR have not been run.
+         (1,961 points in P19's run: 994 for vccd1, 967 for vssd1).
+         Sign-off's static IR check passes on P19's final layout (2 of
+         2), with 5 mW per SRAM.
    ===== ==================================================================
 
 4 Second review
