@@ -118,7 +118,7 @@ $(BUILD)/place/key: $(BUILD)/scan/key FORCE
 # ----------------------------------------------------------------------------
 cts: $(BUILD)/cts/key
 $(BUILD)/cts/key: $(BUILD)/place/key FORCE
-	$(call stage,$@,flow/cts.tcl flow/load.tcl $(SDC_FILES) \
+	$(call stage,$@,flow/cts.tcl flow/clock_nets.tcl flow/clock_rc.tcl flow/load.tcl $(SDC_FILES) \
 	    $(BUILD)/place/eboli_prach.odb,$(NUM_THREADS), \
 	    STAGE_DIR=$(BUILD)/cts PLACED_ODB=$(BUILD)/place/eboli_prach.odb \
 	    $(OPENROAD) flow/cts.tcl > $(BUILD)/cts/cts.log 2>&1 \
@@ -133,7 +133,7 @@ clock-insertion: $(BUILD)/cts/key
 # ----------------------------------------------------------------------------
 global-route: $(BUILD)/global_route/key
 $(BUILD)/global_route/key: $(BUILD)/cts/key FORCE
-	$(call stage,$@,flow/global_route.tcl flow/clock_nets.tcl flow/load.tcl $(SDC_FILES) \
+	$(call stage,$@,flow/global_route.tcl flow/hold_links.tcl flow/clock_nets.tcl flow/clock_rc.tcl flow/load.tcl $(SDC_FILES) \
 	    $(BUILD)/cts/eboli_prach.odb,$(NUM_THREADS) $(CLOCK_SPACING), \
 	    STAGE_DIR=$(BUILD)/global_route CTS_ODB=$(BUILD)/cts/eboli_prach.odb CLOCK_SPACING=$(CLOCK_SPACING) \
 	    $(OPENROAD) flow/global_route.tcl > $(BUILD)/global_route/global_route.log 2>&1 \
@@ -154,7 +154,7 @@ $(BUILD)/detail_route/key: $(BUILD)/global_route/key FORCE
 # ----------------------------------------------------------------------------
 eco: $(BUILD)/eco/key
 $(BUILD)/eco/key: $(BUILD)/detail_route/key FORCE
-	$(call stage,$@,flow/eco.tcl flow/extract.tcl flow/clock_nets.tcl flow/load.tcl $(SDC_FILES) \
+	$(call stage,$@,flow/eco.tcl flow/hold_links.tcl flow/extract.tcl flow/clock_nets.tcl flow/clock_rc.tcl flow/load.tcl $(SDC_FILES) \
 	    $(BUILD)/detail_route/eboli_prach.odb,$(ROUTE_THREADS), \
 	    NUM_THREADS=$(ROUTE_THREADS) STAGE_DIR=$(BUILD)/eco ROUTED_ODB=$(BUILD)/detail_route/eboli_prach.odb \
 	    $(OPENROAD) flow/eco.tcl > $(BUILD)/eco/eco.log 2>&1 \

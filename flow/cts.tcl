@@ -8,6 +8,8 @@ set stage_dir $::env(STAGE_DIR)
 read_db $::env(PLACED_ODB)
 read_mode_sdc func
 source $platform/setRC.tcl
+source flow/clock_nets.tcl
+source flow/clock_rc.tcl
 
 # ----------------------------------------------------------------------------
 # Settings
@@ -270,6 +272,7 @@ foreach clock {smp_clk fh_clk pclk} {
 }
 
 set_propagated_clock [all_clocks]
+mark_clock_nets
 estimate_parasitics -placement
 foreach clock {core_clk smp_clk fh_clk pclk} {
     set pins [sink_pins $clock]
@@ -301,6 +304,23 @@ proc subtree_sinks {inst} {
     return $sinks
 }
 
+# The first cell ahead of a node is a clkbuf_16, and the delay cells go
+# between it and the node. Each padded node's trunk wire then ends at a gate
+# of 0.852 um2 instead of a delay cell's 0.213 um2 (the kit's LEF), which
+# allows four times the wire under the side-area antenna ratio. In
+# P23 global routing put 292 diodes on 45 trunk nets that ended at delay
+# cells (77 on one 1,022 um spoke), and their load moved the core window
+# from 0.287 ns after the tree to 0.539 ns.
+proc entry_cell {inst} {
+    set net [[$inst findITerm A] getNet]
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal] && [string match *_balance_delay* [[$term getInst] getName]]} {
+            return ""
+        }
+    }
+    return sky130_fd_sc_hd__clkbuf_16
+}
+
 proc balance_level {clock level spread} {
     set nodes {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -317,7 +337,11 @@ proc balance_level {clock level spread} {
             set gap [expr {$latest - $spread - $latency}]
             if {$gap <= 0} continue
             set inst [lindex $node 0]
-            insert_buffer -load_pins [get_pins [$inst getName]/A] -buffer_cell [delay_cell $gap] \
+            set cell [entry_cell $inst]
+            if {$cell eq ""} {
+                set cell [delay_cell $gap]
+            }
+            insert_buffer -load_pins [get_pins [$inst getName]/A] -buffer_cell $cell \
                 -location [inst_location $inst] -buffer_name ${clock}_balance_delay \
                 -net_name ${clock}_balance_delay
             incr changed
@@ -333,6 +357,7 @@ proc balance_level {clock level spread} {
 # P22's core leaves beside the working banks' pin registers moved into other
 # rows and came out up to 0.15 ns earlier than the balance had left them.
 detailed_placement
+mark_clock_nets
 estimate_parasitics -placement
 
 # The chains arrive over 1.5 ns apart, so the core's groups are balanced
@@ -403,8 +428,10 @@ foreach clock {core_clk smp_clk fh_clk pclk} {
 # ----------------------------------------------------------------------------
 set ::clock_tree_built 1
 read_mode_sdc func
+mark_clock_nets
 estimate_parasitics -placement
 detailed_placement
+mark_clock_nets
 estimate_parasitics -placement
 
 # Leaves that legalization moved are trimmed once more, ahead of repair
@@ -412,6 +439,7 @@ foreach {clock spread} {core_clk 0.3 smp_clk 0.4 fh_clk 0.4 pclk 0.4} {
     balance_level $clock 0 $spread
 }
 detailed_placement
+mark_clock_nets
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
@@ -426,6 +454,7 @@ set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+mark_clock_nets
 estimate_parasitics -placement
 report_design_area
 

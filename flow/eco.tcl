@@ -9,6 +9,8 @@ read_db $::env(ROUTED_ODB)
 set ::clock_tree_built 1
 read_mode_sdc func
 source $platform/setRC.tcl
+source flow/clock_nets.tcl
+source flow/clock_rc.tcl
 set_dont_use {*lpflow* *probe* sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal*}
 set_routing_layers -signal met1-met4 -clock met3-met4
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
@@ -88,7 +90,6 @@ if {$setup < 0 || $hold < 0 || $slew || $cap || $antennas} {
     set block [ord::get_db_block]
 
     # The clock trees stay as built and routed
-    source flow/clock_nets.tcl
     foreach net [clock_tree_nets] {
         $net setDoNotTouch 1
         foreach term [$net getITerms] {
@@ -110,6 +111,8 @@ if {$setup < 0 || $hold < 0 || $slew || $cap || $antennas} {
     # the next SCD are repaired as well
     unset_case_analysis [get_ports scan_en]
     repair_timing -hold -hold_margin 0.02
+    source flow/hold_links.tcl
+    repair_link_hold 0.0
     set_case_analysis 0 [get_ports scan_en]
 
     set changed {}

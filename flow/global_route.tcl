@@ -9,6 +9,9 @@ read_db $::env(CTS_ODB)
 set ::clock_tree_built 1
 read_mode_sdc func
 source $platform/setRC.tcl
+source flow/clock_nets.tcl
+source flow/clock_rc.tcl
+mark_clock_nets
 
 # ----------------------------------------------------------------------------
 # Settings
@@ -39,7 +42,6 @@ set_placement_padding -masters {sky130_fd_sc_hd__o21ai_0 sky130_fd_sc_hd__and2_0
 # channel, and the router dropped it one net at a time, each with another
 # 30 rounds: the first pass had not ended after 48 minutes. The rule is
 # therefore set only where the first pass has no overflow without it.
-source flow/clock_nets.tcl
 if {$::env(CLOCK_SPACING)} {
     create_ndr -name clock_spacing -spacing {met3 0.6 met4 0.6} -width {met3 0.3 met4 0.3}
     set clock_rule [[ord::get_db_block] findNonDefaultRule clock_spacing]
@@ -114,6 +116,21 @@ repair_antennas -iterations 2 -ratio_margin 30 -allow_congestion
 global_route -start_incremental -allow_congestion
 detailed_placement
 global_route -end_incremental -allow_congestion
+
+# Hold misses that repair_timing left (RSZ-0064) get a buffer on their load
+# pin alone (flow/hold_links.tcl), three rounds at most
+source flow/hold_links.tcl
+unset_case_analysis [get_ports scan_en]
+for {set round 0} {$round < 3} {incr round} {
+    estimate_parasitics -global_routing
+    if {![repair_link_hold 0.02]} {
+        break
+    }
+    global_route -start_incremental -allow_congestion
+    detailed_placement
+    global_route -end_incremental -allow_congestion
+}
+set_case_analysis 0 [get_ports scan_en]
 check_antennas -report_file $stage_dir/antenna.rpt
 
 # ----------------------------------------------------------------------------

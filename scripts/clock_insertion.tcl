@@ -53,6 +53,10 @@ if {[info exists ::env(INSERTION_SPEF)]} {
     read_spef $::env(INSERTION_SPEF)_[dict get {ss max ff min} $corner].spef
 } else {
     source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+    # The tree stage's clock wire model, on nets marked as clock nets
+    source [file dirname [info script]]/../flow/clock_nets.tcl
+    source [file dirname [info script]]/../flow/clock_rc.tcl
+    mark_clock_nets
     estimate_parasitics -placement
 }
 
