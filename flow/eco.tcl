@@ -151,7 +151,7 @@ if {$setup < 0 || $hold < 0 || $slew || $cap || $antennas} {
     # One iteration only: from detailed routes the repair warns against more
     # (GRT-0121), and a second check would draw guide wires on the nets that
     # the first one rerouted for its diodes.
-    repair_antennas -iterations 1 -ratio_margin 30 -allow_congestion
+    repair_antennas -iterations 1 -ratio_margin 10 -allow_congestion
 
     # The antenna repair draws wires from the guides for every net without
     # one, and keeps them when the rest of the design is routed, so they are

@@ -42,15 +42,19 @@ source $platform/make_tracks.tcl
 # Positions are from the core's south-west corner. The capture column and
 # the working cluster stand 300 um east of the plan's places, so the west
 # strip holds the measured 0.43 mm2 of sample logic at about a quarter of
-# its area. The capture banks stand 180 um apart, since with 60 um gaps the
-# nets from the strip to the core overflowed between them. Working banks
-# face their read ports across the 200 um engine channel, and kernel banks
-# face theirs down towards the working cluster.
+# its area. With 60 um gaps the nets from the strip to the core overflowed
+# between the capture banks. Most of them cross at the engine channel's
+# height, and with gaps of 177, 183 and 177 um the middle gap held most of
+# the global router's overflow (P23, P25). The outer banks now stand about
+# 40 um from the core's edges and the outer gaps are 149 um, so that the
+# middle gap is 287 um and spans the channel's height. Working banks face
+# their read ports across the 200 um engine channel, and kernel banks face
+# theirs down towards the working cluster.
 set macro_plan {
-    u_cap_a0_0   764.00    60.00  R0
-    u_cap_a0_1   764.00   656.00  R0
-    u_cap_a1_0   764.00  1252.00  R0
-    u_cap_a1_1   764.00  1848.00  R0
+    u_cap_a0_0   764.00    40.00  R0
+    u_cap_a0_1   764.00   606.00  R0
+    u_cap_a1_0   764.00  1310.00  R0
+    u_cap_a1_1   764.00  1877.00  R0
     u_work_0    1628.00   591.00  R0
     u_work_1    2437.00   591.00  R0
     u_work_2    1628.00  1242.00  MX

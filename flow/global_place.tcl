@@ -365,47 +365,26 @@ source flow/padding.tcl
 # by half but lengthened all wires by 15% and overflowed 1,533 (P22), so
 # only the channel is held lower: a partial blockage takes 35% of its sites
 # for global placement alone, and is removed before any later step reads it.
-# With the channel alone held (P23), its logic moved west into the capture
-# column's middle gap and the gap beside the working rows, both then at
-# 0.57, and the first pass's 478 overflow sat there, on the same corridor
-# from the sample strip to the channel. The corridor is held as well.
-proc bank_boxes {pattern} {
-    set boxes {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] isBlock] && [regexp $pattern [$inst getName]]} {
-            lappend boxes [$inst getBBox]
-        }
+# Holding the corridor from the sample strip to the channel to 65% as well
+# (P24, routed as P26) pushed its logic into the capture column's other
+# gaps: 4,101 overflow against P23's 478, so only the channel is held.
+set work_banks {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [regexp {u_work_\d} [$inst getName]]} {
+        lappend work_banks [$inst getBBox]
     }
-    return $boxes
 }
-
-# Highest top below the core's middle and lowest bottom above it
-proc gap_edges {boxes middle top} {
-    set below [tcl::mathfunc::max {*}[lmap box $boxes {expr {[$box yMax] < $middle ? [$box yMax] : 0}}]]
-    set above [tcl::mathfunc::min {*}[lmap box $boxes {expr {[$box yMin] > $middle ? [$box yMin] : $top}}]]
-    return [list $below $above]
-}
-
-set halo       [expr {10 * $units}]
-set middle     [expr {([$core yMin] + [$core yMax]) / 2}]
-set work_banks [bank_boxes {u_work_\d}]
-set capture    [bank_boxes {u_cap_a\d_\d}]
-lassign [gap_edges $work_banks $middle [$core yMax]] channel_y0 channel_y1
-lassign [gap_edges $capture $middle [$core yMax]] corridor_y0 corridor_y1
+set halo [expr {10 * $units}]
 set channel_x0 [tcl::mathfunc::min {*}[lmap box $work_banks {$box xMin}]]
 set channel_x1 [tcl::mathfunc::max {*}[lmap box $work_banks {$box xMax}]]
-set corridor_x0 [expr {[tcl::mathfunc::min {*}[lmap box $capture {$box xMin}]] - $halo}]
-
-set held_boxes [list \
-    [list $channel_x0 [expr {$channel_y0 + $halo}] $channel_x1 [expr {$channel_y1 - $halo}]] \
-    [list $corridor_x0 [expr {$channel_y0 + $halo}] $channel_x0 [expr {$corridor_y1 - $halo}]]]
-set held {}
-foreach box $held_boxes {
-    set blockage [odb::dbBlockage_create $block {*}$box]
-    $blockage setMaxDensity 65.0
-    lappend held $blockage
-    puts [format "placement held to 65%%: %.1f %.1f %.1f %.1f" {*}[lmap value $box {expr {double($value) / $units}}]]
-}
+set middle     [expr {([$core yMin] + [$core yMax]) / 2}]
+set channel_y0 [expr {[tcl::mathfunc::max {*}[lmap box $work_banks {expr {[$box yMax] < $middle ? [$box yMax] : 0}}]] + $halo}]
+set channel_y1 [expr {[tcl::mathfunc::min {*}[lmap box $work_banks {expr {[$box yMin] > $middle ? [$box yMin] : [$core yMax]}}]] - $halo}]
+set channel_blockage [odb::dbBlockage_create $block $channel_x0 $channel_y0 $channel_x1 $channel_y1]
+$channel_blockage setMaxDensity 65.0
+puts [format "engine channel blockage: %.1f %.1f %.1f %.1f, max density 65%%" \
+    [expr {double($channel_x0) / $units}] [expr {double($channel_y0) / $units}] \
+    [expr {double($channel_x1) / $units}] [expr {double($channel_y1) / $units}]]
 
 # One timing-driven round late in the spreading is kept, because each round
 # repairs every net at the slow corner. That round takes about 45 of the
@@ -417,9 +396,7 @@ if {$::env(TIMING_DRIVEN)} {
 } else {
     global_placement -density 0.55
 }
-foreach blockage $held {
-    odb::dbBlockage_destroy $blockage
-}
+odb::dbBlockage_destroy $channel_blockage
 
 # ----------------------------------------------------------------------------
 # Write

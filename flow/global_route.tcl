@@ -92,7 +92,18 @@ global_route -end_incremental -allow_congestion \
 # ----------------------------------------------------------------------------
 # The SRAM view used here gives each input an antenna gate area, so nets
 # into the macros are judged as well.
-repair_antennas -iterations 5 -ratio_margin 30 -allow_congestion
+#
+# Most of the violations are on a net's last piece before a gate, on met3
+# (553 of 922 nets on P23's tree database after a fresh global route) or
+# met1 and met2, where the route reaches the driver only through a higher
+# layer. That piece has no diffusion when it is etched, so the ratio of 400
+# holds, which allows 31 to 124 um of met3 before the library's inputs
+# (0.126 to 0.495 um2): a bound by buffering would need a repeater at that
+# pitch. 561 of those 922 gates were repeaters themselves. The margin is
+# 10%: with 30%, P23 found 1,586 violations against 922 at the rule itself
+# and put in 1,571 diodes. The routed layout is judged again on its own
+# wires by the ECO's repair (same margin) and at the rule by sign-off.
+repair_antennas -iterations 5 -ratio_margin 10 -allow_congestion
 
 # The diodes are legalized without the padding above, and P13 had two
 # padded cells against a diode, so the placement is legalized once more.
@@ -112,7 +123,7 @@ set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental -allow_congestion
 detailed_placement
 global_route -end_incremental -allow_congestion
-repair_antennas -iterations 2 -ratio_margin 30 -allow_congestion
+repair_antennas -iterations 2 -ratio_margin 10 -allow_congestion
 global_route -start_incremental -allow_congestion
 detailed_placement
 global_route -end_incremental -allow_congestion
