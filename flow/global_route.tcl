@@ -128,6 +128,16 @@ global_route -start_incremental -allow_congestion
 detailed_placement
 global_route -end_incremental -allow_congestion
 
+# Setup once more on the final routes. In P25b the hold buffers and the
+# diodes' legalization took the Farrow path from -0.159 ns after the second
+# repair to -0.262 ns at the end of the stage. Hold misses left after it are
+# mended below.
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100
+global_route -start_incremental -allow_congestion
+detailed_placement
+global_route -end_incremental -allow_congestion
+
 # Hold misses that repair_timing left (RSZ-0064) get a buffer on their load
 # pin alone (flow/hold_links.tcl), three rounds at most
 source flow/hold_links.tcl
@@ -142,6 +152,7 @@ for {set round 0} {$round < 3} {incr round} {
     global_route -end_incremental -allow_congestion
 }
 set_case_analysis 0 [get_ports scan_en]
+
 check_antennas -report_file $stage_dir/antenna.rpt
 
 # ----------------------------------------------------------------------------
