@@ -1058,8 +1058,10 @@ section 31).
 
 The macros stand at the positions below (lower-left corners from the
 core's origin). The floorplan script then snaps each one to the site grid
-and raises it until its top edge lies 0.8 um above a line of the 6.9 um
-global routing grid, so the pins along that edge stay reachable. The upper
+and raises it until its top edge lies 0.4 um above a line of the 6.9 um
+global routing grid. The SRAM's obstructions then end 0.22 um below that
+line, so the global router leaves the grid row of the pins along that edge
+open (Eboli-PRACH implementation runs, section 32). The upper
 working row and the kernel row are mirrored about the x axis (MX), so port
 1 of each working and kernel bank faces the engine channel or the working
 cluster.

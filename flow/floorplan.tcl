@@ -64,12 +64,20 @@ set macro_plan {
 }
 set macro_gap 60.0
 
-# Each top edge lies 0.8 um above a multiple of the 6.9 um global routing
-# grid (15 met2 tracks from the die origin), where the pins along it stay
-# reachable. Tops 2.5 um and more above a grid line overflowed the router.
-# The bottom edge then falls between rows, which are cut round the macro.
+# Each top edge lies 0.4 um above a multiple of the 6.9 um global routing
+# grid (15 met2 tracks from the die origin). The global router blocks every
+# vertical edge out of the grid row that holds the top of a macro's
+# obstruction, and the SRAM's obstruction ends 0.62 um below its top edge.
+# With the top 0.8 um above a line (P21 to P27) the obstruction reached
+# 0.18 um into the row of the pins along that edge, which then had only the
+# one track per pin that the router adds for pin access: 60 to 110 entries
+# of each run's congestion report lay in that row above the lower working
+# banks. At 0.4 um the obstruction ends 0.22 um below the line, and P27's
+# placement routed without overflow (first pass, 384 before). Tops 2.5 um
+# and more above a line overflowed too. The bottom edge then falls between
+# rows, which are cut round the macro.
 set gcell      6.9
-set top_offset 0.8
+set top_offset 0.4
 
 proc find_macro {name} {
     foreach inst [[ord::get_db_block] getInsts] {

@@ -90,7 +90,7 @@ foreach inst $corner_cells {
 }
 
 # ----------------------------------------------------------------------------
-# Sample domain in the west strip
+# Sample domain in the west strip, output unit in the east strip
 # ----------------------------------------------------------------------------
 # The capture column stands between the west pins and the rest of the core,
 # with 180 um channels between its banks. Left free, the placer spread the
@@ -103,6 +103,20 @@ foreach inst $corner_cells {
 # along the strip and its multipliers missed setup by 7.6 ns.
 # The storage flops of smp2core_fifo stay out of the strip. They are read on
 # the core side, so only the write bus then has to cross the column.
+#
+# The output unit is held in the east strip in the same way. Left free, its
+# input registers and alignment stage followed the permute unit's load bus
+# to x 1,250 to 1,750 um, and the alignment's rounding and saturation then
+# ran 1.7 mm east to the bin registers beside the fronthaul FIFO in one
+# cycle (P27: -0.170 ns at global routing, 15 repeaters). In the strip only
+# register-to-register wires cross the die: the load bus, the read data from
+# the engine and the read index back to it.
+proc flop_class {name} {
+    if {[dict exists $::sample_flops $name]} { return smp }
+    if {[string match u_output_unit.* $name]} { return out }
+    return other
+}
+
 set sample_flops [dict create]
 foreach term [[$block findNet smp_clk] getITerms] {
     set name [[$term getInst] getName]
@@ -114,7 +128,7 @@ set reach [dict create]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![$master isSequential] && ![$master isBlock]} continue
-    set clock [expr {[dict exists $sample_flops [$inst getName]] ? "smp" : "other"}]
+    set class [flop_class [$inst getName]]
     set queue {}
     foreach term [$inst getITerms] {
         if {![$term isInputSignal] || [$term getNet] eq "NULL"} continue
@@ -129,8 +143,8 @@ foreach inst [$block getInsts] {
             set driver [$term getInst]
             if {[[$driver getMaster] isSequential] || [[$driver getMaster] isBlock]} continue
             set name [$driver getName]
-            if {[dict exists $reach $name] && $clock in [dict get $reach $name]} continue
-            dict lappend reach $name $clock
+            if {[dict exists $reach $name] && $class in [dict get $reach $name]} continue
+            dict lappend reach $name $class
             foreach input [$driver getITerms] {
                 if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
                     lappend queue [$input getNet]
@@ -140,20 +154,31 @@ foreach inst [$block getInsts] {
     }
 }
 
-set region [odb::dbRegion_create $block sample_strip]
-$region setRegionType INCLUSIVE
-odb::dbBox_create $region [$core xMin] [expr {[$core yMin] + 30 * $units}] \
-    [expr {[$core xMin] + 744 * $units}] [$core yMax]
-set group [odb::dbGroup_create $region sample_logic]
-set members 0
-foreach name [concat [dict keys $sample_flops] [dict keys $reach]] {
-    if {[dict exists $reach $name] && [dict get $reach $name] ne "smp"} continue
-    set inst [$block findInst $name]
-    if {![[$inst getMaster] isSequential] && ![dict exists $reach $name]} continue
-    $group addInst $inst
-    incr members
+# Members of a strip: the class's flops and every cell that reaches them alone
+proc strip_region {name class x0 y0 x1 y1} {
+    set block [ord::get_db_block]
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region $x0 $y0 $x1 $y1
+    set group [odb::dbGroup_create $region ${name}_logic]
+    set members 0
+    foreach inst [$block getInsts] {
+        set inst_name [$inst getName]
+        if {[[$inst getMaster] isSequential]} {
+            if {[flop_class $inst_name] ne $class} continue
+        } elseif {![dict exists $::reach $inst_name] || [dict get $::reach $inst_name] ne $class} {
+            continue
+        }
+        $group addInst $inst
+        incr members
+    }
+    puts "$name: $members cells"
 }
-puts "sample strip: $members cells"
+
+strip_region sample_strip smp [$core xMin] [expr {[$core yMin] + 30 * $units}] \
+    [expr {[$core xMin] + 744 * $units}] [$core yMax]
+strip_region output_strip out [expr {[$core xMin] + 3180 * $units}] [expr {[$core yMin] + 30 * $units}] \
+    [$core xMax] [expr {[$core yMax] - 30 * $units}]
 
 # ----------------------------------------------------------------------------
 # SRAM pin registers
@@ -401,5 +426,6 @@ odb::dbBlockage_destroy $channel_blockage
 # ----------------------------------------------------------------------------
 # Write
 # ----------------------------------------------------------------------------
-# The sample strip's region stays in the database for the placement stage.
+# The strips' regions stay in the database for the scan stage, which
+# legalizes the placement.
 write_db $stage_dir/eboli_prach.odb

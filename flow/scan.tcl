@@ -352,17 +352,23 @@ puts [format "scan wire %.1f mm between pins" [expr {$wire_total / $microns / 10
 # so that the floorplan checks read legal positions. Repair follows in the
 # placement stage, for the scan nets as for every other. The detailed placer
 # crashed in its padding check with the sample strip's region in place
-# (signal 11 in dpl::PlacementDRC::checkPadding), so the region goes first.
-# The cells that global placement held are released for legalization, since
-# a fixed cell over a tap cannot be legalized, and held again after it.
-set region [$block findRegion sample_strip]
-foreach group [$region getGroups] {
-    foreach inst [$group getInsts] {
-        $group removeInst $inst
+# (signal 11 in dpl::PlacementDRC::checkPadding), so the strips' regions go
+# first. The cells that global placement held are released for
+# legalization, since a fixed cell over a tap cannot be legalized, and held
+# again after it.
+foreach name {sample_strip output_strip} {
+    set region [$block findRegion $name]
+    if {$region eq "NULL"} {
+        error "global placement left no region $name"
     }
-    odb::dbGroup_destroy $group
+    foreach group [$region getGroups] {
+        foreach inst [$group getInsts] {
+            $group removeInst $inst
+        }
+        odb::dbGroup_destroy $group
+    }
+    odb::dbRegion_destroy $region
 }
-odb::dbRegion_destroy $region
 
 set firm_cells {}
 foreach inst [$block getInsts] {
