@@ -1035,12 +1035,21 @@ flow, with coordinates from the core's south-west corner.
 The plan's west strip (x 0 to 420 um) was sized before the sample chain
 was measured. It holds 41,463 cells (0.43 mm2), so the capture column and
 the working cluster were moved 300 um east and the strip widened to 744 um,
-where the sample logic fills about a quarter of the area. Only the west
-strip and the corner are enforced. Every cell whose output reaches
+where the sample logic fills about a quarter of the area. The west
+strip, the output unit's place in the east strip and the corner are
+enforced. Every cell whose output reaches
 sample-domain flops alone is held in the strip x 0 to 744 um, above y 30 um,
 by an inclusive region during global placement. Without it the placer drew much of the sample chain towards its
 configuration registers in the south band, and several thousand nets then
-had to cross the capture column between its banks. The root gate
+had to cross the capture column between its banks. In the same way,
+the output unit's flops and every cell whose output reaches them alone
+are held in x 3,180 um to the core's east edge, 30 um from its top and
+bottom. Left free, the unit's input and alignment registers followed the
+permute unit's load bus west, and its rounding path then crossed 1.7 mm
+of the die to the bin registers in one cycle (Eboli-PRACH implementation
+runs, section 32). With the unit in the strip, only its ports cross the
+die: the load bus and the engine's read data and exponent into it, and
+the read request and index back to the engine. The root gate
 and the eleven flops on the ungated core clock are fixed beside the
 core_clk pin before global placement. The other regions follow from the
 macros and the pins.
