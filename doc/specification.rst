@@ -1060,10 +1060,10 @@ beside their read multiplexer east of the capture column. Only the write
 bus then crosses the column. With 60 um gaps between the capture banks
 the nets between the strip and the core could not pass them
 (Eboli-PRACH implementation runs, section 15). Most of those nets cross at
-the engine channel's height, so the middle gap is the widest (287 um after
-snapping, against 149 um for the outer two), and the outer banks stand
+the engine channel's height, so the middle gap is the widest (329 um after
+snapping, against 129 um for the outer two), and the outer banks stand
 about 40 um from the core's edges (Eboli-PRACH implementation runs,
-section 31).
+sections 31 and 32).
 
 The macros stand at the positions below (lower-left corners from the
 core's origin). The floorplan script then snaps each one to the site grid
@@ -1081,8 +1081,8 @@ cluster.
    Instance     x (um)      y (um)     Orientation
    ============ =========== ========== ===========
    u_cap_a0_0   764.0       40.0       R0
-   u_cap_a0_1   764.0       606.0      R0
-   u_cap_a1_0   764.0       1,310.0    R0
+   u_cap_a0_1   764.0       586.0      R0
+   u_cap_a1_0   764.0       1,330.0    R0
    u_cap_a1_1   764.0       1,877.0    R0
    u_work_0     1,628.0     591.0      R0
    u_work_1     2,437.0     591.0      R0

@@ -46,14 +46,16 @@ source $platform/make_tracks.tcl
 # between the capture banks. Most of them cross at the engine channel's
 # height, and with gaps of 177, 183 and 177 um the middle gap held most of
 # the global router's overflow (P23, P25). The outer banks now stand about
-# 40 um from the core's edges and the outer gaps are 149 um, so that the
-# middle gap is 287 um and spans the channel's height. Working banks face
+# 40 um from the core's edges and the outer gaps are 129 um, so that the
+# middle gap is 329 um and spans the channel's height. At 287 um the middle
+# gap's rows held 9 of the 11 overflow left in the first pass when clock
+# nets could use met1 (P29c), and at 329 um none (P30). Working banks face
 # their read ports across the 200 um engine channel, and kernel banks face
 # theirs down towards the working cluster.
 set macro_plan {
     u_cap_a0_0   764.00    40.00  R0
-    u_cap_a0_1   764.00   606.00  R0
-    u_cap_a1_0   764.00  1310.00  R0
+    u_cap_a0_1   764.00   586.00  R0
+    u_cap_a1_0   764.00  1330.00  R0
     u_cap_a1_1   764.00  1877.00  R0
     u_work_0    1628.00   591.00  R0
     u_work_1    2437.00   591.00  R0
