@@ -31,7 +31,10 @@ SDC_FILES := constraints/func.sdc constraints/shift.sdc constraints/eboli_prach.
 insertion = INSERTION_ODB=$(2) $(if $(3),INSERTION_SPEF=$(3)) $(OPENROAD) scripts/clock_insertion.tcl \
             > $(1)/insertion$(if $(4),_$(4)).txt 2>&1; grep -q "^insertion" $(1)/insertion$(if $(4),_$(4)).txt
 
-.PHONY: all synth floorplan global-place place scan cts clock-insertion global-route detail-route eco final \
+# Overflow left in a global routing database (scripts/route_overflow.py)
+overflow  = OVERFLOW_ODB=$(1) openroad -no_init -python -exit scripts/route_overflow.py
+
+.PHONY: all synth floorplan global-place place scan cts clock-insertion global-route route-overflow detail-route eco final \
         reports check ci-flow early ci bench model-check signoff signoff-own xstate clock-stop power-sources views clean-flow FORCE
 all: final
 
@@ -138,7 +141,15 @@ $(BUILD)/global_route/key: $(BUILD)/cts/key FORCE
 	    STAGE_DIR=$(BUILD)/global_route CTS_ODB=$(BUILD)/cts/eboli_prach.odb CLOCK_SPACING=$(CLOCK_SPACING) \
 	    $(OPENROAD) flow/global_route.tcl > $(BUILD)/global_route/global_route.log 2>&1 \
 	    && { $(call insertion,$(BUILD)/global_route,$(BUILD)/global_route/eboli_prach.odb); } \
+	    && { $(call overflow,$(BUILD)/global_route/eboli_prach.odb) > $(BUILD)/global_route/overflow.txt 2>&1; \
+	         grep -q "^route_overflow" $(BUILD)/global_route/overflow.txt; } \
 	    || { tail -20 $(BUILD)/global_route/global_route.log; false; })
+
+# The overflow that the stage's last pass left, the entry criterion of
+# detailed routing. The stage keeps it as a figure (overflow.txt); this
+# target fails on any overflow.
+route-overflow: $(BUILD)/global_route/key
+	$(call overflow,$(BUILD)/global_route/eboli_prach.odb)
 
 detail-route: $(BUILD)/detail_route/key
 $(BUILD)/detail_route/key: $(BUILD)/global_route/key FORCE

@@ -72,7 +72,7 @@ estimate_parasitics -global_routing
 repair_design
 global_route -start_incremental -allow_congestion
 detailed_placement
-global_route -end_incremental -allow_congestion \
+global_route -end_incremental -allow_congestion -verbose \
     -congestion_report_file $stage_dir/congestion_design.rpt
 
 estimate_parasitics -global_routing
@@ -84,7 +84,7 @@ repair_timing -hold -hold_margin 0.05
 set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental -allow_congestion
 detailed_placement
-global_route -end_incremental -allow_congestion \
+global_route -end_incremental -allow_congestion -verbose \
     -congestion_report_file $stage_dir/congestion.rpt
 
 # ----------------------------------------------------------------------------
@@ -109,7 +109,7 @@ repair_antennas -iterations 5 -ratio_margin 10 -allow_congestion
 # padded cells against a diode, so the placement is legalized once more.
 global_route -start_incremental -allow_congestion
 detailed_placement
-global_route -end_incremental -allow_congestion
+global_route -end_incremental -allow_congestion -verbose
 
 # Legalizing 1,562 diodes moved cells up to 26 um, and the jumpers lengthen
 # their nets: setup went from +0.001 ns before the diodes to -1.548 ns after
@@ -122,11 +122,11 @@ repair_timing -hold -hold_margin 0.05
 set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental -allow_congestion
 detailed_placement
-global_route -end_incremental -allow_congestion
+global_route -end_incremental -allow_congestion -verbose
 repair_antennas -iterations 2 -ratio_margin 10 -allow_congestion
 global_route -start_incremental -allow_congestion
 detailed_placement
-global_route -end_incremental -allow_congestion
+global_route -end_incremental -allow_congestion -verbose
 
 # Setup once more on the final routes. In P25b the hold buffers and the
 # diodes' legalization took the Farrow path from -0.159 ns after the second
@@ -136,7 +136,7 @@ estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100
 global_route -start_incremental -allow_congestion
 detailed_placement
-global_route -end_incremental -allow_congestion
+global_route -end_incremental -allow_congestion -verbose
 
 # Hold misses that repair_timing left (RSZ-0064) get a buffer on their load
 # pin alone (flow/hold_links.tcl), three rounds at most
@@ -149,7 +149,7 @@ for {set round 0} {$round < 3} {incr round} {
     }
     global_route -start_incremental -allow_congestion
     detailed_placement
-    global_route -end_incremental -allow_congestion
+    global_route -end_incremental -allow_congestion -verbose
 }
 set_case_analysis 0 [get_ports scan_en]
 
