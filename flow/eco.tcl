@@ -151,7 +151,27 @@ if {$setup < 0 || $hold < 0 || $slew || $cap || $antennas} {
     # One iteration only: from detailed routes the repair warns against more
     # (GRT-0121), and a second check would draw guide wires on the nets that
     # the first one rerouted for its diodes.
+    # The repair legalizes its diodes, which may shift placed cells beside
+    # them, so every cell's place is kept before it and the nets of each
+    # cell that moved are unrouted with those of the new cells.
+    set places [dict create]
+    foreach inst [$block getInsts] {
+        dict set places [$inst getName] [$inst getLocation]
+    }
     repair_antennas -iterations 1 -ratio_margin 10 -allow_congestion
+    set moved 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $places $name] || [dict get $places $name] eq [$inst getLocation]} continue
+        incr moved
+        foreach term [$inst getITerms] {
+            set net [$term getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                lappend unrouted $net
+            }
+        }
+    }
+    puts "eco: $moved cells moved by the diodes' legalization"
 
     # The antenna repair draws wires from the guides for every net without
     # one, and keeps them when the rest of the design is routed, so they are

@@ -103,18 +103,23 @@ global_route -end_incremental -allow_congestion -verbose \
 # 10%: with 30%, P23 found 1,586 violations against 922 at the rule itself
 # and put in 1,571 diodes. The routed layout is judged again on its own
 # wires by the ECO's repair (same margin) and at the rule by sign-off.
-repair_antennas -iterations 5 -ratio_margin 10 -allow_congestion
+#
+# Here the repair lifts wires to a higher layer (jumpers) and inserts no
+# diode. Each diode round rerouted the nets it touched around every other
+# net's fixed route, and those reroutes are what overflowed: 0 after the
+# jumper round, 101 after the diode rounds (P32, 1,009 diodes), and the
+# later passes, which reroute only their own nets, kept it to the end of
+# the stage (P31: 123). A full reroute removed it but undid the repairs
+# (P33: -3.866 ns). So the nets that jumpers cannot mend keep their
+# violation until the ECO, which puts diodes on them from the routed wires
+# and reroutes them with the detailed router (and the check of this
+# stage's end lists them).
+repair_antennas -iterations 5 -ratio_margin 10 -allow_congestion -jumper_only
 
-# The diodes are legalized without the padding above, and P13 had two
-# padded cells against a diode, so the placement is legalized once more.
-global_route -start_incremental -allow_congestion
-detailed_placement
-global_route -end_incremental -allow_congestion -verbose
-
-# Legalizing 1,562 diodes moved cells up to 26 um, and the jumpers lengthen
-# their nets: setup went from +0.001 ns before the diodes to -1.548 ns after
-# them, and hold from +0.051 to -0.010 ns (P21). Timing is repaired once
-# more on the final routes, and antennas checked again after that.
+# The jumpers lengthen their nets, so timing is repaired once more on the
+# final routes, and antennas checked again after that. (P21's fall from
+# +0.001 to -1.548 ns at this point came mostly from legalizing 1,562
+# diodes, which moved cells up to 26 um.)
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100
 unset_case_analysis [get_ports scan_en]
@@ -123,10 +128,7 @@ set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental -allow_congestion
 detailed_placement
 global_route -end_incremental -allow_congestion -verbose
-repair_antennas -iterations 2 -ratio_margin 10 -allow_congestion
-global_route -start_incremental -allow_congestion
-detailed_placement
-global_route -end_incremental -allow_congestion -verbose
+repair_antennas -iterations 2 -ratio_margin 10 -allow_congestion -jumper_only
 
 # Setup once more on the final routes. In P25b the hold buffers and the
 # diodes' legalization took the Farrow path from -0.159 ns after the second

@@ -23,6 +23,57 @@ set block   [ord::get_db_block]
 set microns [expr {double([$block getDbUnitsPerMicron])}]
 
 # ----------------------------------------------------------------------------
+# Discrete log table
+# ----------------------------------------------------------------------------
+# Global placement packs the discrete log table's gates against the west
+# edge of the output unit's region, towards the engine's buses, and leaves
+# the strip east of them empty. There they reach 0.23 to 0.51 pins per um2
+# against 0.13 to 0.31 in the engine channel, and the patch held 61% of the
+# 8,641 markers after four iterations of detailed routing (P31d). Their
+# padding acts at legalization only (P34: 0.22 to 0.47 with four sites a
+# side), and a placement blockage over the region spread the whole output
+# unit and lengthened the design's wires by 13% (P35). So the table's gates
+# and flops are stretched east, away from the region's west edge, until the
+# easternmost reaches 10 um short of the region's east edge, before the
+# chains are stitched on their places and legalized. On P31's global
+# placement the gates lie at x 3,225 to 3,300 um, so the factor is 2.8.
+# Their other cells stay where they are. (A factor of 2 left up to 0.39
+# pins per um2, P36a.)
+set table_region [$block findRegion output_strip]
+if {$table_region eq "NULL"} {
+    error "global placement left no region output_strip"
+}
+set table_box [lindex [$table_region getBoundaries] 0]
+source flow/padding.tcl
+set table_cells [dict keys $table_gates]
+foreach inst [$block getInsts] {
+    if {[string match u_output_unit.u_discrete_log_table.* [$inst getName]]} {
+        lappend table_cells [$inst getName]
+    }
+}
+set table_east [$table_box xMin]
+foreach name $table_cells {
+    set inst [$block findInst $name]
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    set table_east [expr {max($table_east, [[$inst getBBox] xMax])}]
+}
+set table_stretch [expr {double([$table_box xMax] - 10 * [$block getDbUnitsPerMicron] - [$table_box xMin]) \
+    / max($table_east - [$table_box xMin], 1)}]
+set stretched 0
+foreach name $table_cells {
+    set inst [$block findInst $name]
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    lassign [$inst getLocation] x y
+    if {$x < [$table_box xMin] || $y < [$table_box yMin] || $y >= [$table_box yMax]} continue
+    set width [[$inst getMaster] getWidth]
+    set x [expr {[$table_box xMin] + round($table_stretch * ($x - [$table_box xMin]))}]
+    set x [expr {min($x, [$table_box xMax] - $width)}]
+    $inst setLocation $x $y
+    incr stretched
+}
+puts [format "discrete log table: %d of %d cells stretched east by %.2f" $stretched [llength $table_cells] $table_stretch]
+
+# ----------------------------------------------------------------------------
 # Placed timing before stitching
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement
