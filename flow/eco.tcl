@@ -158,7 +158,16 @@ if {$setup < 0 || $hold < 0 || $slew || $cap || $antennas} {
     foreach inst [$block getInsts] {
         dict set places [$inst getName] [$inst getLocation]
     }
+    # Clock nets are held from repair_timing, but their antenna violations
+    # are mended here too (P36: the repair stopped with ODB-0373 on a diode
+    # for smp_clk's tree), so the hold is lifted from the nets around it.
+    foreach net [clock_tree_nets] {
+        $net setDoNotTouch 0
+    }
     repair_antennas -iterations 1 -ratio_margin 10 -allow_congestion
+    foreach net [clock_tree_nets] {
+        $net setDoNotTouch 1
+    }
     set moved 0
     foreach inst [$block getInsts] {
         set name [$inst getName]
