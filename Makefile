@@ -165,7 +165,7 @@ $(BUILD)/detail_route/key: $(BUILD)/global_route/key FORCE
 # ----------------------------------------------------------------------------
 eco: $(BUILD)/eco/key
 $(BUILD)/eco/key: $(BUILD)/detail_route/key FORCE
-	$(call stage,$@,flow/eco.tcl flow/hold_links.tcl flow/extract.tcl flow/clock_nets.tcl flow/clock_rc.tcl flow/load.tcl $(SDC_FILES) \
+	$(call stage,$@,flow/eco.tcl flow/eco_lib.tcl flow/eco_route.tcl flow/eco_check.tcl flow/hold_links.tcl flow/extract.tcl flow/clock_nets.tcl flow/clock_rc.tcl flow/load.tcl $(SDC_FILES) \
 	    $(BUILD)/detail_route/eboli_prach.odb,$(ROUTE_THREADS), \
 	    NUM_THREADS=$(ROUTE_THREADS) STAGE_DIR=$(BUILD)/eco ROUTED_ODB=$(BUILD)/detail_route/eboli_prach.odb \
 	    $(OPENROAD) flow/eco.tcl > $(BUILD)/eco/eco.log 2>&1 \

@@ -34,51 +34,9 @@ foreach net [$block getNets] {
 }
 puts "eco: $renamed nets renamed apart from their buffers"
 
-# ----------------------------------------------------------------------------
-# Extracted parasitics
-# ----------------------------------------------------------------------------
-# Extraction reorders each net's wires and drops the router's patches, so it
-# runs in sessions of its own on the database as written, one for each of
-# the kit's RC corners, side by side. The slow corner reads the maximum RC
-# and the fast one the minimum, as the sign-off timing does. P19's ECO read
-# nominal RC at both and gave -1.373 ns where sign-off gave -3.258 ns.
-proc extract {name} {
-    write_db $::stage_dir/$name.odb
-    set sessions {}
-    foreach rc {max min nom} {
-        lappend sessions "EXTRACT_RC=$rc EXTRACT_ODB=$::stage_dir/$name.odb\
-            EXTRACT_SPEF=$::stage_dir/${name}_$rc.spef openroad -no_init -exit flow/extract.tcl\
-            > $::stage_dir/extract_${name}_$rc.log 2>&1 &"
-    }
-    exec sh -c "[join $sessions { }] wait"
-    foreach rc {max min nom} {
-        if {![file exists $::stage_dir/${name}_$rc.spef]} {
-            error "eco: extraction of $name at $rc RC wrote no SPEF"
-        }
-    }
-    read_spef -corner ss $::stage_dir/${name}_max.spef
-    read_spef -corner ff $::stage_dir/${name}_min.spef
-}
-
-proc violations {} {
-    set setup [sta::worst_slack_cmd max]
-    unset_case_analysis [get_ports scan_en]
-    set hold  [sta::worst_slack_cmd min]
-    set_case_analysis 0 [get_ports scan_en]
-    utl::teeStringBegin
-    check_antennas
-    set antenna_report [utl::teeStringEnd]
-    set antennas 0
-    regexp {Found (\d+) net violations} $antenna_report -> antennas
-    set slew [sta::max_slew_violation_count]
-    set cap  [sta::max_capacitance_violation_count]
-    puts [format "eco figures: setup %.3f ns, hold %.3f ns, slew %d, capacitance %d, antenna nets %d" \
-        [expr {$setup * 1e9}] [expr {$hold * 1e9}] $slew $cap $antennas]
-    return [list $setup $hold $slew $cap $antennas]
-}
+source flow/eco_lib.tcl
 
 extract routed
-set last_spef routed
 lassign [violations] setup hold slew cap antennas
 
 # ----------------------------------------------------------------------------
@@ -204,47 +162,49 @@ if {$setup < 0 || $hold < 0 || $slew || $cap || $antennas} {
     }
     puts "eco: [llength $unrouted] nets unrouted for the router"
 
+    puts "eco: [llength $changed] new or resized cells"
+    write_db $stage_dir/unrouted.odb
+
     # The reroute keeps the routed wires and runs the router's own schedule
-    # to the end (P19's cap of 3 left 12,726 violations). The router stops
-    # with DRT-1231 where a pin next to a moved or new cell has lost its
-    # access point, on a net that was not touched. That net is unrouted too
-    # and the router starts again, a few times at most.
+    # to the end (P19's cap of 3 left 12,726 violations). Each attempt is a
+    # session of its own (flow/eco_route.tcl): the router keeps its design
+    # from one call to the next within a session, so in P36's ECO the
+    # partial routes of three attempts stopped by DRT-1231 were kept, and
+    # the fourth began its first iteration at 32,616 violations and ended
+    # it at 60,359. An attempt that stops on DRT-1231 unroutes the nets of
+    # the pins without an access point and writes its input again.
     set attempt 0
     while 1 {
         incr attempt
-        utl::teeStringBegin
-        set failed [catch {detailed_route -output_drc $stage_dir/drc.rpt -verbose 1} message]
-        set route_log [utl::teeStringEnd]
-        if {!$failed} {
+        set log $stage_dir/eco_route_$attempt.log
+        set code 0
+        if {[catch {exec sh -c "ECO_IN=$stage_dir/unrouted.odb ECO_OUT=$stage_dir/rerouted.odb\
+                     openroad -no_init -exit flow/eco_route.tcl > $log 2>&1"}]} {
+            set code 1
+            if {[lindex $::errorCode 0] eq "CHILDSTATUS"} {
+                set code [lindex $::errorCode 2]
+            }
+        }
+        puts "eco: reroute attempt $attempt ended with code $code"
+        if {$code == 0} {
             break
         }
-        set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
-        if {$attempt >= 4 || [llength $pins] == 0} {
-            error "eco: detailed_route failed (attempt $attempt): $message"
-        }
-        foreach {line pin} $pins {
-            set iterm [$block findITerm $pin]
-            if {$iterm eq "NULL"} {
-                error "eco: no pin $pin in the block, after DRT-1231"
-            }
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-            puts "eco: DRT-1231 on $pin, net [$net getName] unrouted, attempt $attempt"
+        if {$code != 2 || $attempt >= 6} {
+            error "eco: reroute attempt $attempt failed, see $log"
         }
     }
-    puts "eco: [llength $changed] new or resized cells"
-
-    extract eco
-    set last_spef eco
-    violations
-}
-
-# ----------------------------------------------------------------------------
-# Write
-# ----------------------------------------------------------------------------
-write_db $stage_dir/eboli_prach.odb
-foreach rc {max min nom} {
-    file copy -force $stage_dir/${last_spef}_$rc.spef $stage_dir/final_$rc.spef
+    set code 0
+    if {[catch {exec sh -c "ECO_ROUTED=$stage_dir/rerouted.odb\
+                 openroad -no_init -exit flow/eco_check.tcl > $stage_dir/eco_check.log 2>&1"}]} {
+        error "eco: the check of the rerouted database failed, see $stage_dir/eco_check.log"
+    }
+    puts "eco: [exec grep {^eco figures} $stage_dir/eco_check.log]"
+} else {
+    # ------------------------------------------------------------------------
+    # Write
+    # ------------------------------------------------------------------------
+    write_db $stage_dir/eboli_prach.odb
+    foreach rc {max min nom} {
+        file copy -force $stage_dir/routed_$rc.spef $stage_dir/final_$rc.spef
+    }
 }

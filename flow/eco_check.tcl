@@ -1,0 +1,22 @@
+# ----------------------------------------------------------------------------
+# eco_check.tcl  Extraction and figures of the ECO's rerouted database
+# ----------------------------------------------------------------------------
+# Reads ECO_ROUTED, extracts it at each RC corner, prints the ECO's figures
+# and writes the stage's database and final parasitics.
+
+source flow/load.tcl
+set stage_dir $::env(STAGE_DIR)
+
+read_db $::env(ECO_ROUTED)
+set ::clock_tree_built 1
+read_mode_sdc func
+source $platform/setRC.tcl
+source flow/eco_lib.tcl
+
+extract eco
+violations
+
+write_db $stage_dir/eboli_prach.odb
+foreach rc {max min nom} {
+    file copy -force $stage_dir/eco_$rc.spef $stage_dir/final_$rc.spef
+}
