@@ -27,8 +27,9 @@ SDC_FILES := constraints/func.sdc constraints/shift.sdc constraints/eboli_prach.
 # Clock insertion and window of a stage's database, kept beside it as a
 # figure. Only a crash fails the stage, since the targets are judged at
 # sign-off.
-# $(call insertion,DIR,ODB[,SPEF_STEM,NAME])
-insertion = INSERTION_ODB=$(2) $(if $(3),INSERTION_SPEF=$(3)) $(OPENROAD) scripts/clock_insertion.tcl \
+# $(call insertion,DIR,ODB[,SPEF_STEM,NAME,GRT]): GRT set measures on global
+# routing's estimates
+insertion = INSERTION_ODB=$(2) $(if $(3),INSERTION_SPEF=$(3)) $(if $(5),INSERTION_GRT=1) $(OPENROAD) scripts/clock_insertion.tcl \
             > $(1)/insertion$(if $(4),_$(4)).txt 2>&1; grep -q "^insertion" $(1)/insertion$(if $(4),_$(4)).txt
 
 # Overflow left in a global routing database (scripts/route_overflow.py)
@@ -140,7 +141,7 @@ $(BUILD)/global_route/key: $(BUILD)/cts/key FORCE
 	    $(BUILD)/cts/eboli_prach.odb,$(NUM_THREADS) $(CLOCK_SPACING), \
 	    STAGE_DIR=$(BUILD)/global_route CTS_ODB=$(BUILD)/cts/eboli_prach.odb CLOCK_SPACING=$(CLOCK_SPACING) \
 	    $(OPENROAD) flow/global_route.tcl > $(BUILD)/global_route/global_route.log 2>&1 \
-	    && { $(call insertion,$(BUILD)/global_route,$(BUILD)/global_route/eboli_prach.odb); } \
+	    && { $(call insertion,$(BUILD)/global_route,$(BUILD)/global_route/eboli_prach.odb,,,grt); } \
 	    && { $(call overflow,$(BUILD)/global_route/eboli_prach.odb) > $(BUILD)/global_route/overflow.txt 2>&1; \
 	         grep -q "^route_overflow" $(BUILD)/global_route/overflow.txt; } \
 	    || { tail -20 $(BUILD)/global_route/global_route.log; false; })

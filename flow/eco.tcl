@@ -62,7 +62,7 @@ if {$setup < 0 || $hold < 0 || $slew || $cap || $antennas} {
         dict set before [$inst getName] [$inst getMaster]
     }
 
-    global_route -start_incremental -allow_congestion
+    global_route -start_incremental -allow_congestion -resistance_aware
     repair_design
     repair_timing -setup -repair_tns 100
     # scan_en is released for hold repair, so the shift links from each Q to
@@ -105,7 +105,7 @@ if {$setup < 0 || $hold < 0 || $slew || $cap || $antennas} {
             odb::dbWire_destroy [$net getWire]
         }
     }
-    global_route -end_incremental -allow_congestion
+    global_route -end_incremental -allow_congestion -resistance_aware
     # One iteration only: from detailed routes the repair warns against more
     # (GRT-0121), and a second check would draw guide wires on the nets that
     # the first one rerouted for its diodes.

@@ -55,14 +55,25 @@ if {$::env(CLOCK_SPACING)} {
 # ----------------------------------------------------------------------------
 # Global routing
 # ----------------------------------------------------------------------------
-global_route -congestion_iterations 30 -allow_congestion -verbose \
+# Resistance-aware routing keeps the clock trunk nets in their met3 and met4
+# range. Without it the router's congestion rounds moved them onto met1 and
+# met2 and round the macros: on P36's tree database the first pass left
+# core_clk_tree_223251 with 1,304 um of met1 and 1,076 um of met2 guides
+# (0.83 pF at the end of the stage; routed, 4.7 mm of met1 and met2 and
+# 3.7 ns of wire at the maximum-RC extraction, which put part of the core
+# tree 5 ns late). The same first pass with the flag (probe on P36's tree
+# database, 30 rounds): 0 overflow, 7,719,692 um of wire against 7,813,346,
+# trunk guides on met1 and met2 no longer than the pin access needs (4 nets
+# over 100 um), and that net at 0.328 pF. Every call repeats the flag, as
+# it does -allow_congestion.
+global_route -congestion_iterations 30 -allow_congestion -resistance_aware -verbose \
     -congestion_report_file $stage_dir/congestion_first.rpt
 
 # ----------------------------------------------------------------------------
 # Repair on routed estimates
 # ----------------------------------------------------------------------------
 # Every global_route call resets the congestion setting, so the incremental
-# calls repeat -allow_congestion. Without it the reroute inside repair_design
+# calls repeat -allow_congestion (and -resistance_aware). Without it the reroute inside repair_design
 # stopped with GRT-0232 on the few cells left over at the SRAM pin edges.
 # Placement has held wires to 200 um for the antenna side-area ratio. The
 # same bound here repairs every net again on routed estimates, which took
@@ -70,9 +81,9 @@ global_route -congestion_iterations 30 -allow_congestion -verbose \
 # the few nets that routing detours past the bound are left to the diodes.
 estimate_parasitics -global_routing
 repair_design
-global_route -start_incremental -allow_congestion
+global_route -start_incremental -allow_congestion -resistance_aware
 detailed_placement
-global_route -end_incremental -allow_congestion -verbose \
+global_route -end_incremental -allow_congestion -resistance_aware -verbose \
     -congestion_report_file $stage_dir/congestion_design.rpt
 
 estimate_parasitics -global_routing
@@ -82,9 +93,9 @@ repair_timing -setup -repair_tns 100
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 0.05
 set_case_analysis 0 [get_ports scan_en]
-global_route -start_incremental -allow_congestion
+global_route -start_incremental -allow_congestion -resistance_aware
 detailed_placement
-global_route -end_incremental -allow_congestion -verbose \
+global_route -end_incremental -allow_congestion -resistance_aware -verbose \
     -congestion_report_file $stage_dir/congestion.rpt
 
 # ----------------------------------------------------------------------------
@@ -125,9 +136,9 @@ repair_timing -setup -repair_tns 100
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 0.05
 set_case_analysis 0 [get_ports scan_en]
-global_route -start_incremental -allow_congestion
+global_route -start_incremental -allow_congestion -resistance_aware
 detailed_placement
-global_route -end_incremental -allow_congestion -verbose
+global_route -end_incremental -allow_congestion -resistance_aware -verbose
 repair_antennas -iterations 2 -ratio_margin 10 -allow_congestion -jumper_only
 
 # Setup once more on the final routes. In P25b the hold buffers and the
@@ -136,9 +147,9 @@ repair_antennas -iterations 2 -ratio_margin 10 -allow_congestion -jumper_only
 # mended below.
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100
-global_route -start_incremental -allow_congestion
+global_route -start_incremental -allow_congestion -resistance_aware
 detailed_placement
-global_route -end_incremental -allow_congestion -verbose
+global_route -end_incremental -allow_congestion -resistance_aware -verbose
 
 # Hold misses that repair_timing left (RSZ-0064) get a buffer on their load
 # pin alone (flow/hold_links.tcl), three rounds at most
@@ -149,9 +160,9 @@ for {set round 0} {$round < 3} {incr round} {
     if {![repair_link_hold 0.02]} {
         break
     }
-    global_route -start_incremental -allow_congestion
+    global_route -start_incremental -allow_congestion -resistance_aware
     detailed_placement
-    global_route -end_incremental -allow_congestion -verbose
+    global_route -end_incremental -allow_congestion -resistance_aware -verbose
 }
 set_case_analysis 0 [get_ports scan_en]
 

@@ -46,18 +46,32 @@ read_liberty $::env(VIEWS_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8.lib
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 read_sdc constraints/eboli_prach.sdc
-# Extracted parasitics where the layout is routed, else placement estimates.
-# INSERTION_SPEF is the stem of the extraction's files: the slow corner
-# reads the maximum RC and the fast corner the minimum.
+# Extracted parasitics where the layout is routed; global routing's
+# estimates where INSERTION_GRT is set and the database holds global routes;
+# else placement estimates. INSERTION_SPEF is the stem of the extraction's
+# files: the slow corner reads the maximum RC and the fast corner the
+# minimum. At global routing, placement estimates hid P36's detours: they
+# gave core_clk 4.059 ns and a 0.282 ns window, where global routing's own
+# estimate put core_clk_balance_delay23428/A 1.9 ns behind its driver, and
+# the routed extraction gave a window of 5.408 ns.
 if {[info exists ::env(INSERTION_SPEF)]} {
     read_spef $::env(INSERTION_SPEF)_[dict get {ss max ff min} $corner].spef
 } else {
     source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
-    # The tree stage's clock wire model, on nets marked as clock nets
+    # The stages' wire models, on nets marked as clock nets
     source [file dirname [info script]]/../flow/clock_nets.tcl
     source [file dirname [info script]]/../flow/clock_rc.tcl
     mark_clock_nets
-    estimate_parasitics -placement
+    if {[info exists ::env(INSERTION_GRT)]} {
+        set_routing_layers -signal met1-met4 -clock met3-met4
+        if {![grt::have_routes]} {
+            puts "error: INSERTION_GRT is set but $::env(INSERTION_ODB) holds no global routes"
+            exit 1
+        }
+        estimate_parasitics -global_routing
+    } else {
+        estimate_parasitics -placement
+    }
 }
 
 # ----------------------------------------------------------------------------
