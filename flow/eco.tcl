@@ -166,13 +166,10 @@ if {$setup < 0 || $hold < 0 || $slew || $cap || $antennas} {
     write_db $stage_dir/unrouted.odb
 
     # The reroute keeps the routed wires and runs the router's own schedule
-    # to the end (P19's cap of 3 left 12,726 violations). Each attempt is a
-    # session of its own (flow/eco_route.tcl): the router keeps its design
-    # from one call to the next within a session, so in P36's ECO the
-    # partial routes of three attempts stopped by DRT-1231 were kept, and
-    # the fourth began its first iteration at 32,616 violations and ended
-    # it at 60,359. An attempt that stops on DRT-1231 unroutes the nets of
-    # the pins without an access point and writes its input again.
+    # to the end (P19's cap of 3 left 12,726 violations). Each attempt runs
+    # in a session of its own: within one session the router kept the
+    # partial routes of attempts stopped by DRT-1231, and P36's fourth
+    # attempt began at 32,616 violations.
     set attempt 0
     while 1 {
         incr attempt

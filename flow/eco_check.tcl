@@ -1,8 +1,6 @@
 # ----------------------------------------------------------------------------
 # eco_check.tcl  Extraction and figures of the ECO's rerouted database
 # ----------------------------------------------------------------------------
-# Reads ECO_ROUTED, extracts it at each RC corner, prints the ECO's figures
-# and writes the stage's database and final parasitics.
 
 source flow/load.tcl
 set stage_dir $::env(STAGE_DIR)

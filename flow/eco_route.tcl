@@ -1,13 +1,8 @@
 # ----------------------------------------------------------------------------
-# eco_route.tcl  One attempt of the ECO's detailed reroute, in a session of
-# its own
+# eco_route.tcl  One attempt of the ECO's detailed reroute
 # ----------------------------------------------------------------------------
-# Reads ECO_IN and routes the nets without wires along their guides,
-# keeping every other wire. On success it writes ECO_OUT and exits with 0.
-# Where the router stops with DRT-1231 (a pin without an access point), the
-# nets of those pins are unrouted, ECO_IN is written again and the session
-# exits with 2, so the caller starts a fresh attempt. Any other failure
-# exits with 1.
+# The router keeps its design from one call to the next, so a retry after
+# DRT-1231 needs a fresh session. Exit code 2 asks the caller for one.
 
 source flow/load.tcl
 set stage_dir $::env(STAGE_DIR)

@@ -55,17 +55,9 @@ if {$::env(CLOCK_SPACING)} {
 # ----------------------------------------------------------------------------
 # Global routing
 # ----------------------------------------------------------------------------
-# Resistance-aware routing keeps the clock trunk nets in their met3 and met4
-# range. Without it the router's congestion rounds moved them onto met1 and
-# met2 and round the macros: on P36's tree database the first pass left
-# core_clk_tree_223251 with 1,304 um of met1 and 1,076 um of met2 guides
-# (0.83 pF at the end of the stage; routed, 4.7 mm of met1 and met2 and
-# 3.7 ns of wire at the maximum-RC extraction, which put part of the core
-# tree 5 ns late). The same first pass with the flag (probe on P36's tree
-# database, 30 rounds): 0 overflow, 7,719,692 um of wire against 7,813,346,
-# trunk guides on met1 and met2 no longer than the pin access needs (4 nets
-# over 100 um), and that net at 0.328 pF. Every call repeats the flag, as
-# it does -allow_congestion.
+# Resistance-aware routing keeps the clock trunk nets on met3 and met4.
+# Without it the congestion rounds moved them onto met1 and met2 round the
+# macros, and one core branch came out 5 ns late after routing (P36).
 global_route -congestion_iterations 30 -allow_congestion -resistance_aware -verbose \
     -congestion_report_file $stage_dir/congestion_first.rpt
 
