@@ -116,12 +116,21 @@ if {$setup < 0 || $hold < 0 || $slew || $cap || $antennas} {
     foreach inst [$block getInsts] {
         dict set places [$inst getName] [$inst getLocation]
     }
+    set wire_lengths [dict create]
+    foreach net [$block getNets] {
+        if {[$net getWire] ne "NULL"} {
+            dict set wire_lengths [$net getName] [[$net getWire] length]
+        }
+    }
     # Clock nets are held from repair_timing, but their antenna violations
     # are mended here too (P36: the repair stopped with ODB-0373 on a diode
     # for smp_clk's tree), so the hold is lifted from the nets around it.
     foreach net [clock_tree_nets] {
         $net setDoNotTouch 0
     }
+    # The repair also redraws some routed wires from their global routes, off
+    # the tracks and off the manufacturing grid at the pins (94 nets in P37),
+    # so every wire that it changes is unrouted.
     repair_antennas -iterations 1 -ratio_margin 10 -allow_congestion
     foreach net [clock_tree_nets] {
         $net setDoNotTouch 1
@@ -139,6 +148,17 @@ if {$setup < 0 || $hold < 0 || $slew || $cap || $antennas} {
         }
     }
     puts "eco: $moved cells moved by the diodes' legalization"
+    set redrawn 0
+    foreach net [$block getNets] {
+        set wire [$net getWire]
+        if {$wire eq "NULL" || [$net isSpecial]} continue
+        set name [$net getName]
+        if {![dict exists $wire_lengths $name] || [dict get $wire_lengths $name] != [$wire length]} {
+            lappend unrouted $net
+            incr redrawn
+        }
+    }
+    puts "eco: $redrawn wires changed by the antenna repair"
 
     # The antenna repair draws wires from the guides for every net without
     # one, and keeps them when the rest of the design is routed, so they are
