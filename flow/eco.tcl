@@ -183,6 +183,18 @@ if {$setup < 0 || $hold < 0 || $slew || $cap || $antennas} {
     puts "eco: [llength $unrouted] nets unrouted for the router"
 
     puts "eco: [llength $changed] new or resized cells"
+
+    # The hold on the clock trees ends with the repair. Left set, it kept the
+    # final stage's global_connect off 2,323 tree cells (P37's sign-off: 9,292
+    # supply pins on no net, and no IR result).
+    foreach net [clock_tree_nets] {
+        $net setDoNotTouch 0
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                [$term getInst] setDoNotTouch 0
+            }
+        }
+    }
     write_db $stage_dir/unrouted.odb
 
     # The reroute keeps the routed wires and runs the router's own schedule
