@@ -12,14 +12,14 @@ Eboli-PRACH integration notes
 
 Eboli-PRACH is one flat hard block, top module ``eboli_prach``, in sky130hd
 with ten ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros and a core clock of
-83.33 MHz. The block is not signed off. Its latest sign-off, run P19, ended
-in SIGNOFF FAIL with 22 checks passed and 6 failed, and section 9 lists
-what is open. The hand-off views were written from P19's final database.
-They are the GDS, the LEF abstract, Liberty at ss, tt and ff, the final and
-scan-inserted netlists, SPEF and the constraints of the functional and
-shift modes. ``make views`` now writes SPEF at the maximum, minimum and
-nominal RC corners and checks the Liberty views against flat timing
-(section 7), which has not yet run on a routed database.
+83.33 MHz. The block is not signed off. Its latest sign-off, run P38,
+left three checks open (antenna, slack and electrical) with every other
+check passing, and section 9 lists what is open. The hand-off views were
+written from P38's final database by ``make views``. They are the GDS,
+the LEF abstract, Liberty at ss, tt and ff, the final and scan-inserted
+netlists, SPEF at the maximum, minimum and nominal RC corners and the
+constraints of the functional and shift modes, and the Liberty views are
+checked against flat timing (section 7).
 
 The SRAM has a typical Liberty view only, so every figure below that
 crosses an SRAM is marked as an estimate. The ports, registers and
@@ -38,8 +38,8 @@ The die is 3,520.84 by 2,355.52 um (8,293,409 um2). It holds a core of
 3,500.60 by 2,333.76 um whose south-west corner lies at (10.12, 10.88) um
 in the die. The outline was frozen at RTL freeze, and the die area is one of
 the block's locked goals. Utilization was 46% at placement
-(P18) and is 47.1% on the final database, which adds the clock trees,
-repair buffers and antenna diodes (P19). The SRAM positions are given in
+(P18) and is 49.0% on the final database, which adds the clock trees,
+repair buffers and 811 antenna diodes (P38). The SRAM positions are given in
 the block specification, section 11.2.
 
 Signals and clocks are routed on met1 to met4. The block draws nothing on
@@ -108,11 +108,10 @@ block every 100 um, with ``vccd1`` centred at y = 25 + 100k um and
 ``vssd1`` at y = 75 + 100k um from the die's origin (k = 0, 1, 2 and so
 on). It must drop a via stack onto every met4 wire of the same net that a
 strap crosses. The block's static IR analysis feeds the grid at these
-crossings and assumes that they sit at the supply voltage. There are 994
-feed points on vccd1 and 967 on vssd1, of which 4 and 96 lie on the SRAM
-ring feeds. The feed points were written from the floorplan of the current
-grid. A wider pitch, or straps that miss part of the block, invalidates
-the analysis.
+crossings and assumes that they sit at the supply voltage. There are 961
+feed points on vccd1 and 978 on vssd1, written from the floorplan of the
+current grid. A wider pitch, or straps that miss part of the block,
+invalidates the analysis.
 
 3.3 IR drop
 -----------
@@ -120,20 +119,20 @@ the analysis.
 The block's limit is a static drop of 3% of the supply on each rail,
 counting 5 mW for each SRAM, measured from the crossings above. The chip's
 own drop to the crossings adds to it and must be budgeted at chip level.
-P19 is the latest routed run with an IR result, and the table gives it.
+The table gives P38's result.
 
 .. table:: Static IR drop
 
    ======= ========= ===================================== =====================
-   Rail    Limit     Result                                Run
+   Rail    Limit     Worst drop                            Run
    ======= ========= ===================================== =====================
-   vccd1   3%        pass                                  P19 sign-off
-   vssd1   3%        pass                                  P19 sign-off
+   vccd1   3%        31.2 mV, 1.73% (estimate)             P38 sign-off
+   vssd1   3%        6.64 mV, 0.37% (estimate)             P38 sign-off
    ======= ========= ===================================== =====================
 
-The drop of each rail in millivolts and percent is not recorded in the
-runs. The analysis is made at the power of the workload run, which P19's
-power check gave as 180.8 mW in the functional mode (estimate).
+The analysis is made at the power of the workload run, which P38's power
+check gave as 202.2 mW in the functional mode. The SRAMs count 5 mW each,
+so both figures are estimates.
 
 4 Clocks
 ========
@@ -145,28 +144,30 @@ Each clock enters on the edge of its interface and has its own tree. The
 insertion delay is the mean latency from the clock pin to the sinks at the
 slow corner, held within 0.2 ns of its target. The skew window is the
 spread from the earliest to the latest sink. The table gives the
-insertion and window targets, and the figures measured on P19's final
+insertion and window targets, and the figures measured on P38's final
 database with extracted parasitics at ss.
 
 .. table:: Clock entry and insertion
 
    ========= ================= =========== ========== ========= ======== ============= ==========
-   Clock     Pin               Period (ns) Shift (ns) Insertion Window   P19 insertion P19 window
+   Clock     Pin               Period (ns) Shift (ns) Insertion Window   P38 insertion P38 window
    ========= ================= =========== ========== ========= ======== ============= ==========
-   core_clk  south-west corner 12.000      40.000     4.0 ns    0.6 ns   3.709 ns,     1.054 ns,
-                                                                         missed        missed
-   smp_clk   west, mid-height  16.276      40.000     3.0 ns    0.5 ns   2.852 ns      0.421 ns
-   fh_clk    east, mid-height  20.000      40.000     3.0 ns    0.5 ns   3.002 ns      0.366 ns
-   pclk      south             40.000      40.000     3.0 ns    0.5 ns   2.926 ns      0.114 ns
+   core_clk  south-west corner 12.000      40.000     4.0 ns    0.6 ns   4.182 ns      1.440 ns,
+                                                                                       missed
+   smp_clk   west, mid-height  16.276      40.000     3.0 ns    0.5 ns   2.733 ns,     0.287 ns
+                                                                         missed
+   fh_clk    east, mid-height  20.000      40.000     3.0 ns    0.5 ns   2.846 ns      0.162 ns
+   pclk      south             40.000      40.000     3.0 ns    0.5 ns   2.929 ns      0.109 ns
    ========= ================= =========== ========== ========= ======== ============= ==========
 
-The core clock missed both targets on P19. Its mean of 3.709 ns is
-0.291 ns short of 4.0 ns, outside the 0.2 ns allowed, and its window of
-1.054 ns is wider than 0.6 ns (3.191 to 4.246 ns over 6,858 sinks). The
-core sinks include the clock pins of the ten SRAMs, so the core figures are
-estimates. Before routing the same tree met every target (P17, placement
-parasitics, core 3.988 ns and 0.492 ns). Whether the wider window comes
-from the unfinished reroute of P19's ECO stage was not checked.
+Two targets are missed on P38. The core window is 1.440 ns (3.724 to
+5.164 ns over 7,689 sinks) because one branch of the core tree was
+rerouted round two working banks after its delay cells were set. The
+sample clock's mean is 0.267 ns short of 3.0 ns, because the tree's wire
+estimates overstate the routed tree. At ff the core window is 0.466 ns.
+The core sinks include the clock pins of the ten SRAMs, so the core
+figures are estimates. The sign-off's port skew check of every clock
+passes on P38.
 
 The core target of 4.0 ns balances the block with its neighbours on the
 same clock generator. The core tree hangs from the root gate, and delay
@@ -180,7 +181,7 @@ Port budgets count from the mean clock arrival at the block's registers,
 which is the pin edge plus the insertion delay. A chip register whose clock
 arrives at the same moment therefore sees the budgets of section 7
 unchanged. The handed-off constraints refer each budget to a register clock
-pin at the mean arrival of P19's layout. The four clocks are asynchronous
+pin at the mean arrival of P38's layout. The four clocks are asynchronous
 to each other, and the block synchronizes every crossing itself.
 
 4.2 Root clock gate
@@ -201,17 +202,21 @@ table below gives how each property of the gate is shown.
    ============================= ================================================
    Property                      How it is shown
    ============================= ================================================
-   stop and restart within four  The clock stop simulation passes on P19's final
+   stop and restart within four  The clock stop simulation passes on P38's final
    cycles                        netlist (limit 4 cycles). The last run that
                                  quotes latencies, on P10's stitched netlist,
                                  gave a start 4 cycles and a stop 3 cycles
                                  after each request.
    no truncated pulse            The same simulation checks that each gated
                                  pulse has the full 6.000 ns high time of
-                                 core_clk (2,144 pulses on P19). On the layout
-                                 it rests on the setup and hold of the gate's
-                                 enable input. Which timing check covers that
-                                 enable is still to be stated.
+                                 core_clk (2,144 pulses on P38). On the layout
+                                 it rests on the clock gating check of the
+                                 gate's GATE pin against its clock, from
+                                 gate_enable: setup slack 6.010 ns and hold
+                                 slack 4.806 ns at ss, 9.646 ns and 1.701 ns
+                                 at ff, with the sign-off's constraints and
+                                 P38's extracted parasitics (a report of that
+                                 one pin at each corner, not a sign-off run).
    ============================= ================================================
 
 The simulation uses unit delays and so has no metastability. Its start
@@ -293,17 +298,15 @@ The block has 16 scan chains of mux-D flops with asynchronous reset. Each
 chain stays inside one clock domain, so no lockup latch is needed, and no
 chain ends on a synchronizer's first stage. Chains are stitched by location
 after placement and start and end at the south edge. Chain n runs from
-``scan_in[n]`` to ``scan_out[n]``. The chains are below. The flops per
-chain are not measured. They are the domain's flop count from the block
-specification, section 13, split evenly as the stitching does. P18's scan
-stage measured the longest chain at 1,084 flops.
+``scan_in[n]`` to ``scan_out[n]``. The table gives the chains as P38's
+scan stage stitched them.
 
 .. table:: Scan chains
 
    ======== ========== ========== ============== ================
    Chains   Domain     Clock      Domain flops   Flops per chain
    ======== ========== ========== ============== ================
-   0 to 6   core       core_clk   6,836          976 or 977
+   0 to 6   core       core_clk   7,669          1,095 or 1,096
    7 to 13  sample     smp_clk    7,584          1,083 or 1,084
    14       fronthaul  fh_clk     74             74
    15       register   pclk       230            230
@@ -313,7 +316,7 @@ In shift mode ``test_mode`` and ``scan_en`` are 1 and all four clocks run
 at 25 MHz (40 ns) from the tester. ``test_mode`` holds every reset off,
 whatever the soft-reset flops shift, and ``scan_en`` opens the root clock
 gate. In functional mode both pins must be tied to 0. The scan shift
-simulation passes through every chain on P19's final netlist. The SRAMs
+simulation passes through every chain on P38's final netlist. The SRAMs
 are not on the chains and have no built-in test.
 
 7 Port budgets
@@ -353,33 +356,34 @@ input driving cell, the output load and the 5% derates, so the chip's own
 drivers, loads and derates apply to their arcs. ``make views`` compares
 each view with the block's flat timing at its corner on one port of each
 kind and fails when a figure differs by more than 0.01 ns (0.2 fF for
-capacitance). The table gives that comparison at ss on a trial view of
-P21's globally routed database with estimated wires, the only one made so
-far. None of these paths crosses an SRAM. The figures of the final
-database replace it once one is routed.
+capacitance). The table gives that comparison on P38's final views, each
+corner measured in a session of its own. None of these paths crosses an
+SRAM, and every figure is within the tolerance.
 
-.. table:: Trial Liberty view against flat timing, ss (ns, pF)
+.. table:: Liberty views against flat timing, P38 (ns, pF)
 
-   ============== ================ ========= ========= ==========
-   Port           Figure           Flat      Liberty   Difference
-   ============== ================ ========= ========= ==========
-   iq_data[0]     setup            -2.2254   -2.2254   0.0000
-   iq_data[0]     hold             2.5022    2.5022    0.0000
-   bin_ready      setup            1.9917    1.9917    0.0000
-   bin_ready      hold             1.3710    1.3710    0.0000
-   bin_data[0]    clock to output  3.8831    3.8829    -0.0002
-   apb_addr[2]    setup            8.9916    8.9916    0.0000
-   apb_addr[2]    hold             0.9896    0.9896    0.0000
-   apb_rdata[0]   clock to output  5.0859    5.0859    0.0000
-   core_clk       capacitance      0.0179    0.0179    0.0000
-   smp_clk        capacitance      0.0054    0.0054    0.0000
-   fh_clk         capacitance      0.0060    0.0060    0.0000
-   pclk           capacitance      0.0058    0.0058    0.0000
-   ============== ================ ========= ========= ==========
+   ============== ================ ========= ========= ========= ==========
+   Port           Figure           ss        tt        ff        Largest
+                                                                 difference
+   ============== ================ ========= ========= ========= ==========
+   iq_data[0]     setup            -1.8078   -1.1040   -0.7671   0.0000
+   iq_data[0]     hold             2.0818    1.2239    0.8440    0.0000
+   bin_ready      setup            2.4011    1.1434    0.6592    0.0000
+   bin_ready      hold             1.1064    0.6889    0.4916    0.0000
+   bin_data[0]    clock to output  5.2642    2.8408    1.8681    0.0001
+   apb_addr[2]    setup            9.0965    4.6805    2.8245    0.0000
+   apb_addr[2]    hold             1.1956    0.7254    0.5009    0.0000
+   apb_rdata[0]   clock to output  4.5507    2.4481    1.5947    0.0000
+   core_clk       capacitance      0.0125    0.0125    0.0122    0.0000
+   smp_clk        capacitance      0.0099    0.0097    0.0096    0.0000
+   fh_clk         capacitance      0.0045    0.0045    0.0044    0.0000
+   pclk           capacitance      0.0041    0.0040    0.0039    0.0000
+   ============== ================ ========= ========= ========= ==========
 
-A view written with the output load in place counted the 10 fF twice in
-its clock-to-output tables (0.10 ns too slow at bin_data[0] on the same
-trial), which is why the load is left out.
+The figures are the flat timing's. A view written with the output load
+in place counted the 10 fF twice in its clock-to-output tables (0.10 ns
+too slow at bin_data[0] on a trial of P21's database), which is why the
+load is left out.
 
 8 Registers
 ===========
@@ -393,34 +397,28 @@ the ports in section 9.
 ============
 
 The block is not signed off, and the items below are open in its sign-off
-configuration. Each gives its figure and the run that made it. The first
-five are put down to P19's unfinished routing. Its detailed routing was capped
-at 12 iterations and left 290 violations, and the ECO stage's reroute,
-capped at 4, left 12,726.
+configuration. Each gives its figure and the run that made it. Routing,
+DRC, LVS, the grid, IR drop, power and every clock's port skew pass on
+P38.
 
 .. table:: Open items
 
    ================= ======================================================= ==============
    Item              Figure                                                  Run
    ================= ======================================================= ==============
-   routing           1,241 rule markers and 417 shorts between nets          P19 sign-off
-   drc               238 markers (135 m1.2, 77 m2.2, 12 m3.2, 11 m1.7,       P19 sign-off
-                     2 ct.2, 1 m2.7), density not checked
-   lvs               31 shorts, one of them vccd1 to vssd1 at                P19 sign-off
-                     (3042.67, 1040.40) um
-   antenna           37 nets, worst 550.46 against 400 on met3               P19 sign-off
-   setup slack       -3.258 ns in the functional mode at ss, 51 of 33,174    P19 sign-off
-                     endpoints, 89.56 ns in all (hold meets, +0.031 ns)
-   electrical        slew over on 1,422 pins at ss (worst 6.168 ns against   P19 sign-off
-                     1.5), capacitance over on 61 pins at ss, and SRAM
-                     outputs at tt and ff (worst 351.9 fF against 27.56 fF,
-                     estimate)
-   core_clk tree     mean 3.709 ns against 4.0 ns, window 1.054 ns against   P19 final
-                     0.6 ns (estimate)                                       database
-   mutants           three survivors, none visible at the ports, both bars   P19 sign-off
+   setup slack       -0.109 ns in the functional mode at ss, 4 of 35,165     P38 sign-off
+                     endpoints in the Farrow resampler, 0.290 ns in all;
+                     hold meets at every corner
+   antenna           20 nets, worst 829.01 against 400 on met3               P38 sign-off
+   electrical        slew over on 36 pins at ss (worst 4.806 ns against      P38 sign-off
+                     1.5), capacitance over on 3 pins at ss, 16 ports with
+                     no buffer between the pin and the logic
+   core_clk tree     window 1.440 ns against 0.6 ns at ss (mean 4.182 ns)    P38 final
+                                                                             database
+   smp_clk tree      mean 2.733 ns against 3.0 ns within 0.2 ns              P38 final
+                                                                             database
+   SRAM pin          72 SRAM inputs reach a hold buffer before their         P38 final
+   registers         register                                                database
+   mutants           three survivors, none visible at the ports, both bars   P38 sign-off
                      met
    ================= ======================================================= ==============
-
-Whether the setup miss, the core clock's window and the slew misses remain
-on a clean route was not shown (Eboli-PRACH implementation runs, section
-26).
