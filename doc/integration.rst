@@ -409,7 +409,7 @@ P38.
    setup slack       -0.109 ns in the functional mode at ss, 4 of 35,165     P38 sign-off
                      endpoints in the Farrow resampler, 0.290 ns in all;
                      hold meets at every corner
-   antenna           20 nets, worst 829.01 against 400 on met3               P38 sign-off
+   antenna           20 nets, worst 6,497.87 against 400 on met4             P38 sign-off
    electrical        slew over on 36 pins at ss (worst 4.806 ns against      P38 sign-off
                      1.5), capacitance over on 3 pins at ss, 16 ports with
                      no buffer between the pin and the logic
