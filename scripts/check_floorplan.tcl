@@ -159,7 +159,9 @@ verdict pin_sides $faults
 # Each SRAM output drives registers alone and each input is driven by a
 # register or a tie cell, with the register within the reach that the
 # output capacitance limit allows (specification, section 10.2). Repair
-# buffers between pin and register are followed.
+# buffers between pin and register are followed, hold repair's delay
+# buffers among them: P38's hold repair put a clkdlybuf4s50_1 ahead of 72
+# SRAM inputs, whose registers stay where they were placed.
 set pin_reach 120.0
 
 proc pin_center {term} {
@@ -173,7 +175,7 @@ proc pin_center {term} {
 }
 
 proc is_buffer {inst} {
-    return [regexp {__(clk)?buf_\d+$} [[$inst getMaster] getName]]
+    return [regexp {__((clk)?buf_\d+|clkdlybuf4s\d+_\d+)$} [[$inst getMaster] getName]]
 }
 
 proc register_ends {term} {
