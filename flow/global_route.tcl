@@ -133,12 +133,65 @@ detailed_placement
 global_route -end_incremental -allow_congestion -resistance_aware -verbose
 repair_antennas -iterations 2 -ratio_margin 10 -allow_congestion -jumper_only
 
-# Setup once more on the final routes. In P25b the hold buffers and the
-# diodes' legalization took the Farrow path from -0.159 ns after the second
-# repair to -0.262 ns at the end of the stage. Hold misses left after it are
-# mended below.
+# ----------------------------------------------------------------------------
+# Clock balance on the routes
+# ----------------------------------------------------------------------------
+# Levels are taken from the top, all four trees in one incremental round
+# each, and each node is brought within 0.1 ns of its level's median on
+# global routing's estimates (flow/clock_balance.tcl). The root delays then
+# aim each tree's mean at its target plus 0.25 ns, since P38's routed
+# extraction read every tree's mean 0.17 to 0.29 ns below global routing's
+# estimates (core_clk 4.458 to 4.182 ns, smp_clk 2.955 to 2.733 ns); the
+# core has no root delay cell to take out, so its mean can only rise.
+source flow/clock_balance.tcl
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100
+foreach clock {core_clk smp_clk fh_clk pclk} {
+    balance_report $clock before
+}
+foreach {level clocks} {2 core_clk 1 {core_clk smp_clk fh_clk pclk} 0 {core_clk smp_clk fh_clk pclk}} {
+    set plans {}
+    foreach clock $clocks {
+        set latencies [lsort -real [lmap node [balance_nodes $clock $level] {lindex $node 1}]]
+        lappend plans [balance_plan $clock $level [lindex $latencies [expr {[llength $latencies] / 2}]] 0.1]
+    }
+    global_route -start_incremental -allow_congestion -resistance_aware
+    foreach phase {add remove} {
+        foreach plan $plans {
+            balance_apply $plan $phase
+        }
+    }
+    detailed_placement
+    global_route -end_incremental -allow_congestion -resistance_aware
+    mark_clock_nets
+    estimate_parasitics -global_routing
+}
+set plans [lmap {clock target} {core_clk 4.25 smp_clk 3.25 fh_clk 3.25 pclk 3.25} {
+    balance_root_plan $clock $target 0.15
+}]
+global_route -start_incremental -allow_congestion -resistance_aware
+foreach phase {add remove} {
+    foreach plan $plans {
+        balance_root_apply $plan $phase
+    }
+}
+detailed_placement
+global_route -end_incremental -allow_congestion -resistance_aware -verbose
+mark_clock_nets
+estimate_parasitics -global_routing
+foreach clock {core_clk smp_clk fh_clk pclk} {
+    balance_report $clock after
+}
+
+# Setup and hold once more on the final routes and the balanced trees. In
+# P25b the hold buffers and the diodes' legalization took the Farrow path
+# from -0.159 ns after the second repair to -0.262 ns at the end of the
+# stage, and P38's routed extraction read setup 0.139 ns below this
+# stage's estimate, hence the margin. Hold misses left after it are mended
+# below.
+repair_timing -setup -repair_tns 100 -setup_margin 0.05
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 0.05
+set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental -allow_congestion -resistance_aware
 detailed_placement
 global_route -end_incremental -allow_congestion -resistance_aware -verbose
