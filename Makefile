@@ -6,6 +6,7 @@ NUM_THREADS   ?= 8
 ROUTE_THREADS ?= 12
 TIMING_DRIVEN ?= 1
 CLOCK_SPACING ?= 0
+ECO_SPLIT     ?= 0
 BUILD       ?= build/flow
 RTL_FILES   ?= $(sort $(wildcard rtl/*.v))
 SIGNOFF     ?= signoff/eboli_prach.toml
@@ -137,7 +138,7 @@ clock-insertion: $(BUILD)/cts/key
 # ----------------------------------------------------------------------------
 global-route: $(BUILD)/global_route/key
 $(BUILD)/global_route/key: $(BUILD)/cts/key FORCE
-	$(call stage,$@,flow/global_route.tcl flow/hold_links.tcl flow/clock_nets.tcl flow/clock_rc.tcl flow/load.tcl $(SDC_FILES) \
+	$(call stage,$@,flow/global_route.tcl flow/clock_balance.tcl flow/hold_links.tcl flow/clock_nets.tcl flow/clock_rc.tcl flow/load.tcl $(SDC_FILES) \
 	    $(BUILD)/cts/eboli_prach.odb,$(NUM_THREADS) $(CLOCK_SPACING), \
 	    STAGE_DIR=$(BUILD)/global_route CTS_ODB=$(BUILD)/cts/eboli_prach.odb CLOCK_SPACING=$(CLOCK_SPACING) \
 	    $(OPENROAD) flow/global_route.tcl > $(BUILD)/global_route/global_route.log 2>&1 \
@@ -166,9 +167,9 @@ $(BUILD)/detail_route/key: $(BUILD)/global_route/key FORCE
 # ----------------------------------------------------------------------------
 eco: $(BUILD)/eco/key
 $(BUILD)/eco/key: $(BUILD)/detail_route/key FORCE
-	$(call stage,$@,flow/eco.tcl flow/eco_lib.tcl flow/eco_route.tcl flow/eco_check.tcl flow/hold_links.tcl flow/extract.tcl flow/clock_nets.tcl flow/clock_rc.tcl flow/load.tcl $(SDC_FILES) \
-	    $(BUILD)/detail_route/eboli_prach.odb,$(ROUTE_THREADS), \
-	    NUM_THREADS=$(ROUTE_THREADS) STAGE_DIR=$(BUILD)/eco ROUTED_ODB=$(BUILD)/detail_route/eboli_prach.odb \
+	$(call stage,$@,flow/eco.tcl flow/eco_lib.tcl flow/eco_repair.tcl flow/route_points.py flow/port_buffers.tcl flow/eco_route.tcl flow/eco_check.tcl flow/hold_links.tcl flow/extract.tcl flow/clock_nets.tcl flow/clock_rc.tcl flow/load.tcl $(SDC_FILES) \
+	    $(BUILD)/detail_route/eboli_prach.odb,$(ROUTE_THREADS) $(ECO_SPLIT), \
+	    NUM_THREADS=$(ROUTE_THREADS) STAGE_DIR=$(BUILD)/eco ROUTED_ODB=$(BUILD)/detail_route/eboli_prach.odb ECO_SPLIT=$(ECO_SPLIT) \
 	    $(OPENROAD) flow/eco.tcl > $(BUILD)/eco/eco.log 2>&1 \
 	    && { $(call insertion,$(BUILD)/eco,$(BUILD)/eco/routed.odb,$(BUILD)/eco/routed,routed); } \
 	    && { $(call insertion,$(BUILD)/eco,$(BUILD)/eco/eboli_prach.odb,$(BUILD)/eco/final,eco); } \

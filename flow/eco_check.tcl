@@ -11,10 +11,5 @@ read_mode_sdc func
 source $platform/setRC.tcl
 source flow/eco_lib.tcl
 
-extract eco
+extract $::env(ECO_NAME)
 violations
-
-write_db $stage_dir/eboli_prach.odb
-foreach rc {max min nom} {
-    file copy -force $stage_dir/eco_$rc.spef $stage_dir/final_$rc.spef
-}
