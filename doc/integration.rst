@@ -12,10 +12,10 @@ Eboli-PRACH integration notes
 
 Eboli-PRACH is one flat hard block, top module ``eboli_prach``, in sky130hd
 with ten ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros and a core clock of
-83.33 MHz. The block is not signed off. Its latest sign-off, run P38,
+83.33 MHz. The block is not signed off. Its latest sign-off, run P39,
 left three checks open (antenna, slack and electrical) with every other
 check passing, and section 9 lists what is open. The hand-off views were
-written from P38's final database by ``make views``. They are the GDS,
+written from P39's final database by ``make views``. They are the GDS,
 the LEF abstract, Liberty at ss, tt and ff, the final and scan-inserted
 netlists, SPEF at the maximum, minimum and nominal RC corners and the
 constraints of the functional and shift modes, and the Liberty views are
@@ -39,7 +39,7 @@ The die is 3,520.84 by 2,355.52 um (8,293,409 um2). It holds a core of
 in the die. The outline was frozen at RTL freeze, and the die area is one of
 the block's locked goals. Utilization was 46% at placement
 (P18) and is 49.0% on the final database, which adds the clock trees,
-repair buffers and 811 antenna diodes (P38). The SRAM positions are given in
+repair buffers, 18 port buffers and 906 antenna diodes (P39). The SRAM positions are given in
 the block specification, section 11.2.
 
 Signals and clocks are routed on met1 to met4. The block draws nothing on
@@ -119,19 +119,19 @@ invalidates the analysis.
 The block's limit is a static drop of 3% of the supply on each rail,
 counting 5 mW for each SRAM, measured from the crossings above. The chip's
 own drop to the crossings adds to it and must be budgeted at chip level.
-The table gives P38's result.
+The table gives P39's result.
 
 .. table:: Static IR drop
 
    ======= ========= ===================================== =====================
    Rail    Limit     Worst drop                            Run
    ======= ========= ===================================== =====================
-   vccd1   3%        31.2 mV, 1.73% (estimate)             P38 sign-off
-   vssd1   3%        6.64 mV, 0.37% (estimate)             P38 sign-off
+   vccd1   3%        31.1 mV, 1.73% (estimate)             P39 sign-off
+   vssd1   3%        6.68 mV, 0.37% (estimate)             P39 sign-off
    ======= ========= ===================================== =====================
 
-The analysis is made at the power of the workload run, which P38's power
-check gave as 202.2 mW in the functional mode. The SRAMs count 5 mW each,
+The analysis is made at the power of the workload run, which P39's power
+check gave as 202.5 mW in the functional mode. The SRAMs count 5 mW each,
 so both figures are estimates.
 
 4 Clocks
@@ -144,30 +144,30 @@ Each clock enters on the edge of its interface and has its own tree. The
 insertion delay is the mean latency from the clock pin to the sinks at the
 slow corner, held within 0.2 ns of its target. The skew window is the
 spread from the earliest to the latest sink. The table gives the
-insertion and window targets, and the figures measured on P38's final
+insertion and window targets, and the figures measured on P39's final
 database with extracted parasitics at ss.
 
 .. table:: Clock entry and insertion
 
    ========= ================= =========== ========== ========= ======== ============= ==========
-   Clock     Pin               Period (ns) Shift (ns) Insertion Window   P38 insertion P38 window
+   Clock     Pin               Period (ns) Shift (ns) Insertion Window   P39 insertion P39 window
    ========= ================= =========== ========== ========= ======== ============= ==========
-   core_clk  south-west corner 12.000      40.000     4.0 ns    0.6 ns   4.182 ns      1.440 ns,
-                                                                                       missed
-   smp_clk   west, mid-height  16.276      40.000     3.0 ns    0.5 ns   2.733 ns,     0.287 ns
-                                                                         missed
-   fh_clk    east, mid-height  20.000      40.000     3.0 ns    0.5 ns   2.846 ns      0.162 ns
-   pclk      south             40.000      40.000     3.0 ns    0.5 ns   2.929 ns      0.109 ns
+   core_clk  south-west corner 12.000      40.000     4.0 ns    0.6 ns   4.235 ns,     1.187 ns,
+                                                                         missed        missed
+   smp_clk   west, mid-height  16.276      40.000     3.0 ns    0.5 ns   2.908 ns      0.274 ns
+   fh_clk    east, mid-height  20.000      40.000     3.0 ns    0.5 ns   2.967 ns      0.106 ns
+   pclk      south             40.000      40.000     3.0 ns    0.5 ns   2.927 ns      0.110 ns
    ========= ================= =========== ========== ========= ======== ============= ==========
 
-Two targets are missed on P38. The core window is 1.440 ns (3.724 to
-5.164 ns over 7,689 sinks) because one branch of the core tree was
-rerouted round two working banks after its delay cells were set. The
-sample clock's mean is 0.267 ns short of 3.0 ns, because the tree's wire
-estimates overstate the routed tree. At ff the core window is 0.466 ns.
-The core sinks include the clock pins of the ten SRAMs, so the core
-figures are estimates. The sign-off's port skew check of every clock
-passes on P38.
+Two targets are missed on P39, both on the core tree: its mean is
+4.235 ns, 0.035 ns beyond the 0.2 ns allowed, and its window is 1.187 ns
+(3.766 to 4.954 ns over 7,689 sinks). Global routing's balance of the
+trees left two groups late that had no delay cell to take out, and made
+one level-1 branch late with a delay cell at the end of a long wire. At
+ff the core window is 0.389 ns. The core sinks include the clock pins of
+the ten SRAMs, so the core figures are estimates. The sign-off's port
+skew check of every clock passes on P39 (core_clk 0.471 ns against
+0.5 ns at ss).
 
 The core target of 4.0 ns balances the block with its neighbours on the
 same clock generator. The core tree hangs from the root gate, and delay
@@ -181,7 +181,7 @@ Port budgets count from the mean clock arrival at the block's registers,
 which is the pin edge plus the insertion delay. A chip register whose clock
 arrives at the same moment therefore sees the budgets of section 7
 unchanged. The handed-off constraints refer each budget to a register clock
-pin at the mean arrival of P38's layout. The four clocks are asynchronous
+pin at the mean arrival of P39's layout. The four clocks are asynchronous
 to each other, and the block synchronizes every crossing itself.
 
 4.2 Root clock gate
@@ -202,20 +202,19 @@ table below gives how each property of the gate is shown.
    ============================= ================================================
    Property                      How it is shown
    ============================= ================================================
-   stop and restart within four  The clock stop simulation passes on P38's final
-   cycles                        netlist (limit 4 cycles). The last run that
-                                 quotes latencies, on P10's stitched netlist,
-                                 gave a start 4 cycles and a stop 3 cycles
-                                 after each request.
+   stop and restart within four  The clock stop simulation passes on P39's final
+   cycles                        netlist (limit 4 cycles), with a start 4
+                                 cycles and a stop 3 cycles after each of its
+                                 36 requests.
    no truncated pulse            The same simulation checks that each gated
                                  pulse has the full 6.000 ns high time of
-                                 core_clk (2,144 pulses on P38). On the layout
+                                 core_clk (2,144 pulses on P39). On the layout
                                  it rests on the clock gating check of the
                                  gate's GATE pin against its clock, from
-                                 gate_enable: setup slack 6.010 ns and hold
-                                 slack 4.806 ns at ss, 9.646 ns and 1.701 ns
+                                 gate_enable: setup slack 6.009 ns and hold
+                                 slack 4.807 ns at ss, 9.645 ns and 1.701 ns
                                  at ff, with the sign-off's constraints and
-                                 P38's extracted parasitics (a report of that
+                                 P39's extracted parasitics (a report of that
                                  one pin at each corner, not a sign-off run).
    ============================= ================================================
 
@@ -316,7 +315,7 @@ In shift mode ``test_mode`` and ``scan_en`` are 1 and all four clocks run
 at 25 MHz (40 ns) from the tester. ``test_mode`` holds every reset off,
 whatever the soft-reset flops shift, and ``scan_en`` opens the root clock
 gate. In functional mode both pins must be tied to 0. The scan shift
-simulation passes through every chain on P38's final netlist. The SRAMs
+simulation passes through every chain on P39's final netlist. The SRAMs
 are not on the chains and have no built-in test.
 
 7 Port budgets
@@ -356,29 +355,34 @@ input driving cell, the output load and the 5% derates, so the chip's own
 drivers, loads and derates apply to their arcs. ``make views`` compares
 each view with the block's flat timing at its corner on one port of each
 kind and fails when a figure differs by more than 0.01 ns (0.2 fF for
-capacitance). The table gives that comparison on P38's final views, each
+capacitance). The table gives that comparison on P39's final views, each
 corner measured in a session of its own. None of these paths crosses an
 SRAM, and every figure is within the tolerance.
 
-.. table:: Liberty views against flat timing, P38 (ns, pF)
+.. table:: Liberty views against flat timing, P39 (ns, pF)
 
    ============== ================ ========= ========= ========= ==========
    Port           Figure           ss        tt        ff        Largest
                                                                  difference
    ============== ================ ========= ========= ========= ==========
-   iq_data[0]     setup            -1.8078   -1.1040   -0.7671   0.0000
-   iq_data[0]     hold             2.0818    1.2239    0.8440    0.0000
-   bin_ready      setup            2.4011    1.1434    0.6592    0.0000
-   bin_ready      hold             1.1064    0.6889    0.4916    0.0000
-   bin_data[0]    clock to output  5.2642    2.8408    1.8681    0.0001
-   apb_addr[2]    setup            9.0965    4.6805    2.8245    0.0000
-   apb_addr[2]    hold             1.1956    0.7254    0.5009    0.0000
-   apb_rdata[0]   clock to output  4.5507    2.4481    1.5947    0.0000
+   iq_data[0]     setup            -2.0266   -1.2247   -0.8481   0.0000
+   iq_data[0]     hold             2.3012    1.3455    0.9255    0.0000
+   bin_ready      setup            2.2507    1.0622    0.6068    0.0000
+   bin_ready      hold             1.2619    0.7732    0.5471    0.0000
+   bin_data[0]    clock to output  5.4220    2.9277    1.9249    0.0001
+   apb_addr[2]    setup            9.1261    4.7019    2.8384    0.0000
+   apb_addr[2]    hold             1.1779    0.7150    0.4951    0.0000
+   apb_rdata[0]   clock to output  4.5471    2.4447    1.5929    0.0000
    core_clk       capacitance      0.0125    0.0125    0.0122    0.0000
-   smp_clk        capacitance      0.0099    0.0097    0.0096    0.0000
+   smp_clk        capacitance      0.0042    0.0041    0.0040    0.0000
    fh_clk         capacitance      0.0045    0.0045    0.0044    0.0000
    pclk           capacitance      0.0041    0.0040    0.0039    0.0000
    ============== ================ ========= ========= ========= ==========
+
+Every signal port of P39 has a buffer at its pin. The ECO put a buf_4 at
+the 18 that met logic directly on P39's routed database (13 iq_data bits,
+apb_addr[0] and [1], scan_en, scan_in[0] and scan_out[0]); the clock
+ports lead to their trees' root cells.
 
 The figures are the flat timing's. A view written with the output load
 in place counted the 10 fF twice in its clock-to-output tables (0.10 ns
@@ -397,28 +401,24 @@ the ports in section 9.
 ============
 
 The block is not signed off, and the items below are open in its sign-off
-configuration. Each gives its figure and the run that made it. Routing,
-DRC, LVS, the grid, IR drop, power and every clock's port skew pass on
-P38.
+configuration. Each gives its figure and the run that made it. Setup,
+routing, DRC, LVS, the grid, IR drop, power and every clock's port skew
+pass on P39.
 
 .. table:: Open items
 
    ================= ======================================================= ==============
    Item              Figure                                                  Run
    ================= ======================================================= ==============
-   setup slack       -0.109 ns in the functional mode at ss, 4 of 35,165     P38 sign-off
-                     endpoints in the Farrow resampler, 0.290 ns in all;
-                     hold meets at every corner
-   antenna           20 nets, worst 6,497.87 against 400 on met4             P38 sign-off
-   electrical        slew over on 36 pins at ss (worst 4.806 ns against      P38 sign-off
-                     1.5), capacitance over on 3 pins at ss, 16 ports with
-                     no buffer between the pin and the logic
-   core_clk tree     window 1.440 ns against 0.6 ns at ss (mean 4.182 ns)    P38 final
-                                                                             database
-   smp_clk tree      mean 2.733 ns against 3.0 ns within 0.2 ns              P38 final
-                                                                             database
-   SRAM pin          72 SRAM inputs reach a hold buffer before their         P38 final
-   registers         register                                                database
-   mutants           three survivors, none visible at the ports, both bars   P38 sign-off
+   hold slack        -0.097 ns at tt (9 endpoints) and -0.081 ns at ff (13   P39 sign-off
+                     endpoints) in both modes, on scan links such as
+                     u_fft_engine.twiddle_1[31]/SCD; setup meets at every
+                     corner (+0.139 ns at ss)
+   antenna           3 nets, worst 623.76 against 400 on met3                P39 sign-off
+   electrical        slew over on 33 pins at ss (worst 4.735 ns against      P39 sign-off
+                     1.5), capacitance over on 1 pin at ss
+   core_clk tree     mean 4.235 ns against 4.0 within 0.2 ns, window         P39 final
+                     1.187 ns against 0.6 ns at ss                           database
+   mutants           three survivors, none visible at the ports, both bars   P39 sign-off
                      met
    ================= ======================================================= ==============
