@@ -36,7 +36,7 @@ insertion = INSERTION_ODB=$(2) $(if $(3),INSERTION_SPEF=$(3)) $(if $(5),INSERTIO
 # Overflow left in a global routing database (scripts/route_overflow.py)
 overflow  = OVERFLOW_ODB=$(1) openroad -no_init -python -exit scripts/route_overflow.py
 
-.PHONY: all synth floorplan global-place place scan cts clock-insertion global-route route-overflow detail-route eco final \
+.PHONY: all synth floorplan global-place place scan cts clock-insertion global-route route-overflow detail-route eco eco-hold final \
         reports check ci-flow early ci bench model-check signoff signoff-own xstate clock-stop power-sources views clean-flow FORCE
 all: final
 
@@ -175,6 +175,16 @@ $(BUILD)/eco/key: $(BUILD)/detail_route/key FORCE
 	    && { $(call insertion,$(BUILD)/eco,$(BUILD)/eco/eboli_prach.odb,$(BUILD)/eco/final,eco); } \
 	    || { tail -20 $(BUILD)/eco/eco.log; false; })
 
+# A last round of hold repair on the ECO's result (flow/eco_hold.tcl)
+eco-hold: $(BUILD)/eco_hold/key
+$(BUILD)/eco_hold/key: $(BUILD)/eco/key FORCE
+	$(call stage,$@,flow/eco_hold.tcl flow/eco_lib.tcl flow/eco_route.tcl flow/eco_check.tcl flow/hold_links.tcl flow/extract.tcl flow/clock_nets.tcl flow/clock_rc.tcl flow/load.tcl $(SDC_FILES) \
+	    $(BUILD)/eco/eboli_prach.odb,$(ROUTE_THREADS), \
+	    NUM_THREADS=$(ROUTE_THREADS) STAGE_DIR=$(BUILD)/eco_hold ECO_ODB=$(BUILD)/eco/eboli_prach.odb ECO_SPEF=$(BUILD)/eco/final \
+	    $(OPENROAD) flow/eco_hold.tcl > $(BUILD)/eco_hold/eco_hold.log 2>&1 \
+	    && { $(call insertion,$(BUILD)/eco_hold,$(BUILD)/eco_hold/eboli_prach.odb,$(BUILD)/eco_hold/final,hold); } \
+	    || { tail -20 $(BUILD)/eco_hold/eco_hold.log; false; })
+
 # ----------------------------------------------------------------------------
 # Fill, final database and GDS
 # ----------------------------------------------------------------------------
@@ -187,10 +197,10 @@ GDS_LEFS  := $(PLATFORM)/lef/sky130_fd_sc_hd.tlef,$(PLATFORM)/lef/sky130_fd_sc_h
 GDS_FILES := $(CELL_GDS),$(SRAM_GDS)
 
 final: $(BUILD)/final/key
-$(BUILD)/final/key: $(BUILD)/eco/key FORCE
+$(BUILD)/final/key: $(BUILD)/eco_hold/key FORCE
 	$(call stage,$@,flow/finish.tcl flow/load.tcl scripts/stream_gds.py \
-	    $(BUILD)/eco/eboli_prach.odb,, \
-	    STAGE_DIR=$(BUILD)/final ROUTED_ODB=$(BUILD)/eco/eboli_prach.odb \
+	    $(BUILD)/eco_hold/eboli_prach.odb,, \
+	    STAGE_DIR=$(BUILD)/final ROUTED_ODB=$(BUILD)/eco_hold/eboli_prach.odb \
 	    $(OPENROAD) flow/finish.tcl > $(BUILD)/final/finish.log 2>&1 \
 	    && klayout -b -r scripts/stream_gds.py -rd tech=$(PLATFORM)/sky130hd.lyt \
 	        -rd def_file=$(BUILD)/final/eboli_prach.def -rd gds=$(BUILD)/final/eboli_prach.gds \
@@ -255,7 +265,7 @@ signoff-own: final
 	$(call own_check,scan_shift,NETLIST=$(FINAL_V) CHAINS=$(BUILD)/scan/chains.txt WORK=$(OWN)/scan_shift scripts/scan_shift.sh)
 	$(call own_check,xstate,NETLIST=$(FINAL_V) OUT=$(OWN)/xstate scripts/xstate_sim.sh)
 	$(call own_check,clock_stop,NETLIST=$(FINAL_V) OUT=$(OWN)/clock_stop scripts/clock_stop_sim.sh)
-	$(call own_check,clock_insertion,INSERTION_ODB=$(FINAL)/eboli_prach.odb INSERTION_SPEF=$(BUILD)/eco/final \
+	$(call own_check,clock_insertion,INSERTION_ODB=$(FINAL)/eboli_prach.odb INSERTION_SPEF=$(BUILD)/eco_hold/final \
 	    $(OPENROAD) scripts/clock_insertion.tcl)
 	$(call own_check,utilization,PLACED_ODB=$(FINAL)/eboli_prach.odb $(OPENROAD) scripts/check_floorplan.tcl)
 
@@ -290,19 +300,19 @@ power-sources: $(BUILD)/floorplan/key
 # Hand-off views
 # ----------------------------------------------------------------------------
 HANDOFF := build/handoff
-handoff  = FINAL_ODB=$(FINAL)/eboli_prach.odb FINAL_SPEF=$(BUILD)/eco/final HANDOFF_DIR=$(HANDOFF) \
+handoff  = FINAL_ODB=$(FINAL)/eboli_prach.odb FINAL_SPEF=$(BUILD)/eco_hold/final HANDOFF_DIR=$(HANDOFF) \
            $(OPENROAD) flow/handoff.tcl
 
 views: final
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
 	cp $(FINAL)/eboli_prach.gds $(FINAL)/eboli_prach.v $(HANDOFF)/
 	cp $(BUILD)/scan/eboli_prach.v $(HANDOFF)/eboli_prach_scan.v
-	for rc in max min nom; do cp $(BUILD)/eco/final_$$rc.spef $(HANDOFF)/eboli_prach_$$rc.spef; done
+	for rc in max min nom; do cp $(BUILD)/eco_hold/final_$$rc.spef $(HANDOFF)/eboli_prach_$$rc.spef; done
 	$(handoff) > $(HANDOFF)/lef.log 2>&1
 	for corner in ss tt ff; do CORNER=$$corner $(handoff) > $(HANDOFF)/lib_$$corner.log 2>&1 || exit 1; done
 	for mode in func shift; do MODE=$$mode $(handoff) > $(HANDOFF)/sdc_$$mode.log 2>&1 || exit 1; done
 	for corner in ss tt ff; do \
-	    CORNER=$$corner FINAL_ODB=$(FINAL)/eboli_prach.odb FINAL_SPEF=$(BUILD)/eco/final HANDOFF_DIR=$(HANDOFF) \
+	    CORNER=$$corner FINAL_ODB=$(FINAL)/eboli_prach.odb FINAL_SPEF=$(BUILD)/eco_hold/final HANDOFF_DIR=$(HANDOFF) \
 	    $(OPENROAD) scripts/liberty_check.tcl > $(HANDOFF)/liberty_check_$$corner.txt 2>&1 \
 	    || { tail -5 $(HANDOFF)/liberty_check_$$corner.txt; exit 1; }; done
 	ls -l $(HANDOFF)
