@@ -66,7 +66,14 @@ foreach inst [$block getInsts] {
 global_route -start_incremental -allow_congestion -resistance_aware
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 0.05
-repair_link_hold 0.05
+# Single-pin buffers where repair_timing stopped (RSZ-0064), up to three
+# on a pin: P39b's one buf_2 on u_fft_engine.twiddle_1[31]/SCD left it at
+# -0.006 ns at tt and -0.021 ns at ff in the sign-off
+for {set round 0} {$round < 3} {incr round} {
+    if {![repair_link_hold 0.05]} {
+        break
+    }
+}
 set_case_analysis 0 [get_ports scan_en]
 
 # New cells alone move; the nets of every new or changed cell are rerouted
