@@ -12,10 +12,10 @@ Eboli-PRACH integration notes
 
 Eboli-PRACH is one flat hard block, top module ``eboli_prach``, in sky130hd
 with ten ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros and a core clock of
-83.33 MHz. The block is not signed off. Its latest sign-off, run P39,
-left three checks open (antenna, slack and electrical) with every other
-check passing, and section 9 lists what is open. The hand-off views were
-written from P39's final database by ``make views``. They are the GDS,
+83.33 MHz. The block is not signed off. Its latest sign-off, run P39c,
+left two checks open (antenna and electrical) with every other check
+passing once its stale slack row is gone, and section 9 lists what is open. The hand-off views were
+written from P39c's final database by ``make views``. They are the GDS,
 the LEF abstract, Liberty at ss, tt and ff, the final and scan-inserted
 netlists, SPEF at the maximum, minimum and nominal RC corners and the
 constraints of the functional and shift modes, and the Liberty views are
@@ -39,7 +39,8 @@ The die is 3,520.84 by 2,355.52 um (8,293,409 um2). It holds a core of
 in the die. The outline was frozen at RTL freeze, and the die area is one of
 the block's locked goals. Utilization was 46% at placement
 (P18) and is 49.0% on the final database, which adds the clock trees,
-repair buffers, 18 port buffers and 906 antenna diodes (P39). The SRAM positions are given in
+repair buffers, hold buffers, 18 port buffers and 906 antenna diodes
+(P39c). The SRAM positions are given in
 the block specification, section 11.2.
 
 Signals and clocks are routed on met1 to met4. The block draws nothing on
@@ -119,18 +120,18 @@ invalidates the analysis.
 The block's limit is a static drop of 3% of the supply on each rail,
 counting 5 mW for each SRAM, measured from the crossings above. The chip's
 own drop to the crossings adds to it and must be budgeted at chip level.
-The table gives P39's result.
+The table gives P39c's result.
 
 .. table:: Static IR drop
 
    ======= ========= ===================================== =====================
    Rail    Limit     Worst drop                            Run
    ======= ========= ===================================== =====================
-   vccd1   3%        31.1 mV, 1.73% (estimate)             P39 sign-off
-   vssd1   3%        6.68 mV, 0.37% (estimate)             P39 sign-off
+   vccd1   3%        31.1 mV, 1.73% (estimate)             P39c sign-off
+   vssd1   3%        6.68 mV, 0.37% (estimate)             P39c sign-off
    ======= ========= ===================================== =====================
 
-The analysis is made at the power of the workload run, which P39's power
+The analysis is made at the power of the workload run, which P39c's power
 check gave as 202.5 mW in the functional mode. The SRAMs count 5 mW each,
 so both figures are estimates.
 
@@ -144,13 +145,14 @@ Each clock enters on the edge of its interface and has its own tree. The
 insertion delay is the mean latency from the clock pin to the sinks at the
 slow corner, held within 0.2 ns of its target. The skew window is the
 spread from the earliest to the latest sink. The table gives the
-insertion and window targets, and the figures measured on P39's final
+insertion and window targets, and the figures measured on P39c's final
 database with extracted parasitics at ss.
 
 .. table:: Clock entry and insertion
 
    ========= ================= =========== ========== ========= ======== ============= ==========
-   Clock     Pin               Period (ns) Shift (ns) Insertion Window   P39 insertion P39 window
+   Clock     Pin               Period (ns) Shift (ns) Insertion Window   P39c          P39c window
+                                                                         insertion
    ========= ================= =========== ========== ========= ======== ============= ==========
    core_clk  south-west corner 12.000      40.000     4.0 ns    0.6 ns   4.235 ns,     1.187 ns,
                                                                          missed        missed
@@ -159,14 +161,14 @@ database with extracted parasitics at ss.
    pclk      south             40.000      40.000     3.0 ns    0.5 ns   2.927 ns      0.110 ns
    ========= ================= =========== ========== ========= ======== ============= ==========
 
-Two targets are missed on P39, both on the core tree: its mean is
+Two targets are missed on P39c, both on the core tree: its mean is
 4.235 ns, 0.035 ns beyond the 0.2 ns allowed, and its window is 1.187 ns
-(3.766 to 4.954 ns over 7,689 sinks). Global routing's balance of the
+(3.766 to 4.953 ns over 7,689 sinks). Global routing's balance of the
 trees left two groups late that had no delay cell to take out, and made
 one level-1 branch late with a delay cell at the end of a long wire. At
 ff the core window is 0.389 ns. The core sinks include the clock pins of
 the ten SRAMs, so the core figures are estimates. The sign-off's port
-skew check of every clock passes on P39 (core_clk 0.471 ns against
+skew check of every clock passes on P39c (core_clk 0.471 ns against
 0.5 ns at ss).
 
 The core target of 4.0 ns balances the block with its neighbours on the
@@ -181,7 +183,7 @@ Port budgets count from the mean clock arrival at the block's registers,
 which is the pin edge plus the insertion delay. A chip register whose clock
 arrives at the same moment therefore sees the budgets of section 7
 unchanged. The handed-off constraints refer each budget to a register clock
-pin at the mean arrival of P39's layout. The four clocks are asynchronous
+pin at the mean arrival of P39c's layout. The four clocks are asynchronous
 to each other, and the block synchronizes every crossing itself.
 
 4.2 Root clock gate
@@ -202,19 +204,19 @@ table below gives how each property of the gate is shown.
    ============================= ================================================
    Property                      How it is shown
    ============================= ================================================
-   stop and restart within four  The clock stop simulation passes on P39's final
+   stop and restart within four  The clock stop simulation passes on P39c's final
    cycles                        netlist (limit 4 cycles), with a start 4
                                  cycles and a stop 3 cycles after each of its
                                  36 requests.
    no truncated pulse            The same simulation checks that each gated
                                  pulse has the full 6.000 ns high time of
-                                 core_clk (2,144 pulses on P39). On the layout
+                                 core_clk (2,144 pulses on P39c). On the layout
                                  it rests on the clock gating check of the
                                  gate's GATE pin against its clock, from
                                  gate_enable: setup slack 6.009 ns and hold
                                  slack 4.807 ns at ss, 9.645 ns and 1.701 ns
                                  at ff, with the sign-off's constraints and
-                                 P39's extracted parasitics (a report of that
+                                 P39c's extracted parasitics (a report of that
                                  one pin at each corner, not a sign-off run).
    ============================= ================================================
 
@@ -315,7 +317,7 @@ In shift mode ``test_mode`` and ``scan_en`` are 1 and all four clocks run
 at 25 MHz (40 ns) from the tester. ``test_mode`` holds every reset off,
 whatever the soft-reset flops shift, and ``scan_en`` opens the root clock
 gate. In functional mode both pins must be tied to 0. The scan shift
-simulation passes through every chain on P39's final netlist. The SRAMs
+simulation passes through every chain on P39c's final netlist. The SRAMs
 are not on the chains and have no built-in test.
 
 7 Port budgets
@@ -355,11 +357,11 @@ input driving cell, the output load and the 5% derates, so the chip's own
 drivers, loads and derates apply to their arcs. ``make views`` compares
 each view with the block's flat timing at its corner on one port of each
 kind and fails when a figure differs by more than 0.01 ns (0.2 fF for
-capacitance). The table gives that comparison on P39's final views, each
+capacitance). The table gives that comparison on P39c's final views, each
 corner measured in a session of its own. None of these paths crosses an
 SRAM, and every figure is within the tolerance.
 
-.. table:: Liberty views against flat timing, P39 (ns, pF)
+.. table:: Liberty views against flat timing, P39c (ns, pF)
 
    ============== ================ ========= ========= ========= ==========
    Port           Figure           ss        tt        ff        Largest
@@ -370,7 +372,7 @@ SRAM, and every figure is within the tolerance.
    bin_ready      setup            2.2507    1.0622    0.6068    0.0000
    bin_ready      hold             1.2619    0.7732    0.5471    0.0000
    bin_data[0]    clock to output  5.4220    2.9277    1.9249    0.0001
-   apb_addr[2]    setup            9.1261    4.7019    2.8384    0.0000
+   apb_addr[2]    setup            9.1261    4.7014    2.8384    0.0000
    apb_addr[2]    hold             1.1779    0.7150    0.4951    0.0000
    apb_rdata[0]   clock to output  4.5471    2.4447    1.5929    0.0000
    core_clk       capacitance      0.0125    0.0125    0.0122    0.0000
@@ -379,7 +381,7 @@ SRAM, and every figure is within the tolerance.
    pclk           capacitance      0.0041    0.0040    0.0039    0.0000
    ============== ================ ========= ========= ========= ==========
 
-Every signal port of P39 has a buffer at its pin. The ECO put a buf_4 at
+Every signal port of P39c has a buffer at its pin. The ECO put a buf_4 at
 the 18 that met logic directly on P39's routed database (13 iq_data bits,
 apb_addr[0] and [1], scan_en, scan_in[0] and scan_out[0]); the clock
 ports lead to their trees' root cells.
@@ -401,24 +403,20 @@ the ports in section 9.
 ============
 
 The block is not signed off, and the items below are open in its sign-off
-configuration. Each gives its figure and the run that made it. Setup,
-routing, DRC, LVS, the grid, IR drop, power and every clock's port skew
-pass on P39.
+configuration. Each gives its figure and the run that made it. Setup and
+hold at every corner, routing, DRC, LVS, the grid, IR drop, power and
+every clock's port skew pass on P39c.
 
 .. table:: Open items
 
    ================= ======================================================= ==============
    Item              Figure                                                  Run
    ================= ======================================================= ==============
-   hold slack        -0.097 ns at tt (9 endpoints) and -0.081 ns at ff (13   P39 sign-off
-                     endpoints) in both modes, on scan links such as
-                     u_fft_engine.twiddle_1[31]/SCD; setup meets at every
-                     corner (+0.139 ns at ss)
-   antenna           3 nets, worst 623.76 against 400 on met3                P39 sign-off
-   electrical        slew over on 33 pins at ss (worst 4.735 ns against      P39 sign-off
+   antenna           3 nets, worst 623.76 against 400 on met3                P39c sign-off
+   electrical        slew over on 33 pins at ss (worst 4.735 ns against      P39c sign-off
                      1.5), capacitance over on 1 pin at ss
-   core_clk tree     mean 4.235 ns against 4.0 within 0.2 ns, window         P39 final
+   core_clk tree     mean 4.235 ns against 4.0 within 0.2 ns, window         P39c final
                      1.187 ns against 0.6 ns at ss                           database
-   mutants           three survivors, none visible at the ports, both bars   P39 sign-off
+   mutants           three survivors, none visible at the ports, both bars   P39c sign-off
                      met
    ================= ======================================================= ==============
