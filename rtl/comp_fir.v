@@ -39,9 +39,9 @@ module comp_fir (
     //
     // An antenna's line must hold still while its job reads it. A sample
     // that arrives in that time waits in the antenna's pending register and
-    // is shifted in when the job ends. With R of at least 2 and alternating
-    // antennas the next odd output is at least 8 cycles after the last one,
-    // which is after the job has ended.
+    // is shifted in when the job ends. A job of antenna 1 that waited four
+    // cycles for antenna 0 ends on the edge of its next arrival, so the held
+    // sample and the arrival then enter the line together, in that order.
     reg [1:0]      odd_next;
     reg [1:0]      restart_held;
     reg [2:0]      origin_held0;
@@ -267,12 +267,16 @@ module comp_fir (
                     held0 <= 18'd0;
                     held1 <= 18'd0;
                 end else begin
-                    if (shift_arrival[0]) begin
+                    if (shift_arrival[0] && shift_pending[0]) begin
+                        line0 <= {line0[LINE-37:0], held0, sample};
+                    end else if (shift_arrival[0]) begin
                         line0 <= {line0[LINE-19:0], sample};
                     end else if (shift_pending[0]) begin
                         line0 <= {line0[LINE-19:0], held0};
                     end
-                    if (shift_arrival[1]) begin
+                    if (shift_arrival[1] && shift_pending[1]) begin
+                        line1 <= {line1[LINE-37:0], held1, sample};
+                    end else if (shift_arrival[1]) begin
                         line1 <= {line1[LINE-19:0], sample};
                     end else if (shift_pending[1]) begin
                         line1 <= {line1[LINE-19:0], held1};
