@@ -37,7 +37,7 @@ insertion = INSERTION_ODB=$(2) $(if $(3),INSERTION_SPEF=$(3)) $(if $(5),INSERTIO
 overflow  = OVERFLOW_ODB=$(1) openroad -no_init -python -exit scripts/route_overflow.py
 
 .PHONY: all synth floorplan global-place place scan cts clock-insertion global-route route-overflow detail-route eco eco-hold final \
-        reports check ci-flow early ci bench model-check signoff signoff-own xstate clock-stop power-sources views clean-flow FORCE
+        reports check ci-flow early ci bench model-check units signoff signoff-own xstate clock-stop power-sources views clean-flow FORCE
 all: final
 
 # ----------------------------------------------------------------------------
@@ -246,9 +246,25 @@ bench:
 model-check:
 	python3 model/check_float.py
 
+# Unit benches: the FIR engine fully booked at CIC ratio 2, and one-sided
+# FIFO resets at every phase of the other clock, for each clock pair
+UNITS := build/units
+units:
+	@mkdir -p $(UNITS)
+	iverilog -g2005 -o $(UNITS)/comp_fir.vvp tb/comp_fir_tb.v rtl/comp_fir.v
+	vvp -n $(UNITS)/comp_fir.vvp | tee $(UNITS)/comp_fir.log
+	@grep -q "^comp_fir_tb: pass" $(UNITS)/comp_fir.log
+	@for pair in "16.276 12.0" "12.0 16.276" "12.0 20.0" "20.0 12.0"; do \
+	    set -- $$pair; \
+	    iverilog -g2005 -Pasync_fifo_tb.WR_PERIOD=$$1 -Pasync_fifo_tb.RD_PERIOD=$$2 -o $(UNITS)/async_fifo.vvp \
+	        tb/async_fifo_tb.v tb/sync_2ff_delay.v rtl/async_fifo.v || exit 1; \
+	    vvp -n $(UNITS)/async_fifo.vvp | tee $(UNITS)/async_fifo_$$1_$$2.log; \
+	    grep -q "^async_fifo_tb: pass" $(UNITS)/async_fifo_$$1_$$2.log || exit 1; \
+	done
+
 ci: TIMING_DRIVEN := 0
-ci: bench model-check ci-flow early
-	@echo "ci: 5 passed, 0 failed"
+ci: bench model-check units ci-flow early
+	@echo "ci: 6 passed, 0 failed"
 
 # ----------------------------------------------------------------------------
 # Sign-off

@@ -97,6 +97,9 @@ set_false_path -hold -from [get_ports rst_n]                            ;# relea
 # Every crossing passes through a synchronizer, a Gray pointer or a toggle
 # handshake. Each is bounded by the smaller of its two periods, so the bits
 # of a Gray pointer land within one launch period, and has no hold check.
+# The FIFO reset handshake relies on the same bound: a side leaving reset
+# clears its pointer one edge before it drops its request, so every pointer
+# bit reaches the other side no later than the request's fall.
 foreach {launch capture} {
     smp_clk  core_clk
     core_clk smp_clk

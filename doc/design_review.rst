@@ -140,9 +140,12 @@ bench run named.
    S1    A slot strobe inside an occasion longer       A strobe at a multiple of SLOT_LEN          formats
          than a slot restarted it, so no long          continues the open occasion; only an
          occasion at 1.25 kHz was ever received.       unexpected strobe restarts it.
-   S2    An asynchronous clear from one FIFO side      The partner's reset reaches the running     resets (with
-         reached the running side at any phase and     side only through a synchronizer, which     its two
-         could mix two words.                          clears its pointer on its own clock.        sweeps)
+   S2    An asynchronous clear from one FIFO side      The pointers have no reset. A side leaving  resets (with
+         reached the running side at any phase and     reset clears its pointer on its own clock   its two
+         could mix two words.                          once the partner has acknowledged, and      sweeps), unit
+                                                       drops its request one edge later, so the    bench of the
+                                                       partner sees a pointer change only while    FIFO (every
+                                                       closed (specification, section 7.4).        phase)
    S3    The window delayed by the group delay D       The window opens without D; the sequence    model float
          took taps from after the preamble.            is advanced by D = 10.5 R - 0.5 samples.    check
    S4    An ENABLE change while smp_clk is stopped     ENABLE crosses as a level; a new enable is  apb, stop

@@ -518,7 +518,9 @@ table below gives what each reset does at the ports.
 
 A core reset abandons the occasions held in the core and the antenna being
 transformed or read out. The bins of that antenna that had already entered
-the FIFO toward the fronthaul are discarded. A fronthaul reset discards the
+the FIFO toward the fronthaul are discarded, except up to four that the
+fronthaul side takes before it sees the reset (block specification,
+section 7.4). A fronthaul reset discards the
 bins in that FIFO, and the output unit drops the rest of the antenna that
 it is reading out. The sample domain is reset only by ``rst_n``.
 

@@ -572,9 +572,11 @@ Signals that cross between domains use the schemes below.
 
 Every crossing is bounded by ``set_max_delay -ignore_clock_latency`` at the
 smaller of its two periods, with no hold check. The bits of a Gray pointer
-therefore arrive within one launch period, and a reader never sees a code
-more than one step from a real one. The raw ``rst_n`` is bounded at 12 ns
-to each synchronizer. There are no blanket false paths.
+therefore arrive within one launch period. A pointer steps by one code at a
+time and is cleared only while its reader is closed (section 7.4), so an
+open reader never sees a code more than one step from a real one. The raw
+``rst_n`` is bounded at 12 ns to each synchronizer. There are no blanket
+false paths.
 
 6.4 Clock trees
 ---------------
@@ -654,13 +656,14 @@ they shift.
 7.2 Minimum lengths
 -------------------
 
-Every flop that holds control state (valid bits, counters, pointers,
-toggles and handshake flops) has an asynchronous clear, and no handshake
-has to finish while a reset is asserted. A reset therefore needs no clock
-edge while it is low. Its length must only carry the assertion to each
-synchronizer and let the register domain see it. The minimum lengths below
-follow from that and are the same for all three resets, so one test length
-serves all.
+Every flop that holds control state (valid bits, counters, toggles and
+handshake flops) has an asynchronous clear, and no handshake has to finish
+while a reset is asserted. The FIFO pointers are the exception. They hold
+through a reset and are cleared by the FIFO handshake (section 7.4). A reset
+therefore needs no clock edge while it is low. Its length must only carry
+the assertion to each synchronizer and let the register domain see it. The
+minimum lengths below follow from that and are the same for all three
+resets, so one test length serves all.
 
 .. table:: Minimum reset lengths
 
@@ -707,8 +710,10 @@ everything else.
                                  contents are kept.
    CTRL.CORE_RESET  sample       Every occasion whose words are due while the
                                  FIFO is closed is dropped, without status.
-   CTRL.CORE_RESET  fronthaul    The FIFO contents are discarded. Only the bin
-                                 already in the output register is delivered.
+   CTRL.CORE_RESET  fronthaul    The FIFO contents are discarded. The bin in
+                                 the output register is delivered, and so are
+                                 up to four bins taken from the FIFO before the
+                                 request is seen (section 7.4).
    CTRL.CORE_RESET  register     The kernel window is refused until
                                  CORE_IN_RESET reads 0. Registers stay usable.
    CTRL.FH_RESET    fronthaul    The output register is cleared and bin_valid
@@ -730,28 +735,43 @@ reset never sets STATUS.CAP_OVERRUN.
 ----------------------
 
 Each side of an asynchronous FIFO has its own reset, and no reset of one
-side clears a flop of the other. The two sides run a four-phase handshake
-instead, as follows:
+side clears a flop of the other. The pointers have no reset, so a reset
+never changes a Gray code that the other side reads. The two sides run a
+four-phase handshake instead, as follows:
 
-#. The reset sets the side's request flop asynchronously and holds its
-   pointer at zero.
+#. The reset sets the side's request flop asynchronously. Its pointer holds
+   its value.
 #. The running side sees the request through a ``sync_2ff``, holds its own
    pointer at zero, reports itself closed (``wr_closed`` on the write side,
    ``rd_valid`` low on the read side) and raises its acknowledge.
-#. After its release, the reset side clears its request when it sees the
-   acknowledge.
+#. After its release, the reset side clears its pointer on its own clock
+   when it sees the acknowledge, and clears its request one edge later.
+   The crossing bound of one launch period (section 6.3) brings every
+   pointer bit to the running side no later than the request's fall.
 #. The running side clears its acknowledge when it sees the request fall,
    and reopens.
 #. The reset side reopens when it sees the acknowledge fall.
 
 Because the request is set asynchronously, a reset of any length is seen.
 Both sides reopen with empty pointers, so no word written before the reset
-is read after it. From the reset side's release, the FIFO reopens after
-about five edges of that side's clock and three of the other, which is
-about 140 ns at the functional periods (estimate from the flop count, not
-measured). While a side is closed its partner discards to a defined
-boundary. The sample side drops the rest of the occasion, and the output
-unit drops the rest of the antenna.
+is read after it. Until the running side sees the request it goes on as
+before. A running read side takes at most four words in that time (two
+edges through the synchronizer, one more where the 12 ns path bound spans
+an edge and one where the synchronizer resolves late). A running write
+side never sees the full flag change, since the pointer it compares with
+holds.
+
+The reopening is bounded from the reset side's release, for a reset of at
+least the minimum length (section 7.2) while both clocks run, so that the
+running side has acknowledged before the release. The running side then
+reopens within four edges of the reset side's clock and three of its own,
+and the reset side within six edges of its own clock and three of the
+other. Each crossing adds one more edge where its synchronizer resolves
+late. At the functional periods the slowest case is a fronthaul reset of
+the FIFO toward the fronthaul, at most 7 x 20 + 4 x 12 = 188 ns. While a
+side is closed its partner discards to a defined boundary. The sample side
+drops the rest of the occasion, and the output unit drops the rest of the
+antenna.
 
 8 Transform schedule
 ====================
