@@ -147,9 +147,9 @@ the sample domain, and on whether an occasion is open.
    ======== ======================== =============================================
 
 An abandoned occasion gives no bins, and its number never appears in a tag.
-An occasion closes after the last Farrow output of both antennas, so a
-strobe after that opens a new one. Clearing ENABLE abandons an open
-occasion in the same way.
+An occasion closes on the sample given in the block specification (section
+4.2), and a strobe after that opens a new one. Clearing ENABLE abandons an
+open occasion in the same way.
 
 4 Fronthaul output
 ==================
@@ -243,7 +243,8 @@ cases below. A read that is refused returns 0.
    unmapped address in 0x000 to 0xFFF read 0 or write ignored, apb_slverr, no wait
    configuration register (0x010 to   write ignored, apb_slverr, no wait
    0x02C) written while CTRL.ENABLE
-   is 1
+   is 1 (any write, whatever
+   apb_strb)
    kernel window while the core       read 0 or write ignored, apb_slverr, no wait
    domain is in reset, or before its
    release has been seen in pclk
@@ -317,9 +318,11 @@ cleared by writing 1 (W1C). The other bits are read only.
    3     FH_IN_RESET    RO    the same for the fronthaul domain
    4     SMP_PENDING    RO    the sample domain has not yet taken the last
                               ENABLE change
-   5     BUSY           RO    the core holds work (FIFO not empty, an
-                              occasion held, or a load, transform or readout
-                              running)
+   5     BUSY           RO    the core holds work (the FIFO toward the core
+                              not empty, an occasion held, or a load,
+                              transform or readout running until its last
+                              bin has entered the FIFO toward the
+                              fronthaul)
    ===== ============== ===== ================================================
 
 The configuration registers are read by the sample and core domains as
@@ -339,7 +342,7 @@ supported format are in the block specification (section 2).
    START_OFFSET 15:0    START_OFFSET samples per antenna from the opening strobe
                                      to the origin
    CP_LEN       11:0    CP_LEN       FIR samples from the origin to the first
-                                     output, at least 2
+                                     output, at least 13
    REP_LEN      11:0    REP_LEN      FIR samples per repetition
    SLOT_LEN     19:0    SLOT_LEN     samples per antenna per slot
    SCALE        1:0     OUT_SHIFT    Farrow output shift
@@ -486,11 +489,12 @@ The antennas must alternate on the sample interface (section 3.1).
 -------------------
 
 ENABLE reaches the sample domain through a two-flop synchronizer, and the
-sample domain echoes the level it has taken. SMP_PENDING is 1 while the
-echo differs from CTRL.ENABLE. A rising ENABLE is passed on only after the
-echo of the previous falling edge has been seen, so a disable is never lost
-while ``smp_clk`` is stopped. CTRL.ENABLE always reads back the value
-written.
+sample domain echoes the level it has taken. A rising ENABLE is passed on
+only after the echo of the previous falling edge has been seen, so a
+disable is never lost while ``smp_clk`` is stopped. SMP_PENDING is 1 while
+the echo differs from the level passed to the sample domain, or while that
+level differs from CTRL.ENABLE (for example while a rising ENABLE is held
+back). CTRL.ENABLE always reads back the value written.
 
 9 Resets and clocks at the ports
 ================================
@@ -586,7 +590,8 @@ result.
    next occasion while its        The new occasion is dropped whole and CAP_OVERRUN
    capture region is busy         is set.
    back-to-back occasions with    Each is captured into its region and transformed
-   free regions                   in order.
+   free regions                   in order, provided that no strobe comes before
+                                  the previous occasion's close (section 3.2).
    sample FIFO full               The rest of the occasion is dropped and
                                   SMP_OVERRUN is set.
    fronthaul FIFO full            The readout waits and nothing is lost.

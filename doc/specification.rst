@@ -347,9 +347,10 @@ The sample with count START_OFFSET is the origin of the antenna. At the
 origin the phase accumulator is cleared and the CIC and FIR decimation counts
 restart: the CIC forms an output after origin samples R-1, 2R-1 and so on,
 and the FIR after every second CIC output. The Farrow outputs of section 3.5
-follow. After output N-1 of the last repetition of both antennas the occasion
-closes. With ENABLE clear, an open occasion is abandoned and no new one
-opens.
+follow. The occasion closes on antenna 1's sample with count
+START_OFFSET + 2R (CP_LEN + (REPS - 1) REP_LEN + floor((N - 1) STEP / 2^22) + 3) - 1,
+which completes the FIR sample x[n+2] of its last output. With ENABLE
+clear, an open occasion is abandoned and no new one opens.
 
 The first Farrow output lies CP_LEN FIR samples after the origin, without
 allowance for the chain's group delay. The captured sequence is therefore
@@ -373,7 +374,8 @@ short one uses one of four regions of 256 entries, in rotation. A region is
 busy from its first write until the last read of its load has completed. On
 a first bit for antenna 0, an occasion whose next region is busy on either
 antenna is dropped whole and sets the sticky status CAP_OVERRUN. A first bit
-also discards any partial occasion that is still being captured.
+discards any partial occasion before that check, so the region that it held
+does not count as busy.
 
 4.4 Transform
 -------------
@@ -914,9 +916,11 @@ A short occasion keeps the core for 5,588 cycles (67.1 us) with
 ``bin_ready`` high, from antenna 0's load to the end of antenna 1's
 readout of its last point. This is the sustained rate. Back-to-back A1
 occasions at 30 kHz (two repetitions of 33.3 us and a 4.7 us prefix, 71.4 us)
-are sustained with about 4 us to spare. Faster occasions queue in the four
-regions per antenna, and the first one that finds its region busy is
-dropped whole.
+are sustained with about 4 us to spare when each strobe comes after the
+previous occasion's close (section 4.2), for example with CP_LEN 35 and
+START_OFFSET 0 for a strobe on each occasion's first sample. Faster
+occasions queue in the four regions per antenna, and the first one that
+finds its region busy is dropped whole.
 
 10 Timing budgets
 =================
@@ -1226,11 +1230,12 @@ lines below, to which the specification's limits apply.
    FIGURE                  Run        Definition                               Limit
    ======================= ========== ======================================== =========
    long_transform_cycles   workload   larger of the core cycles from the       15,000
-                                      occasion's last west sample to antenna
-                                      0's last bin, and from antenna 0's last
-                                      bin to antenna 1's last bin
+                                      occasion's closing sample (section 4.2)
+                                      to antenna 0's last bin, and from
+                                      antenna 0's last bin to antenna 1's last
+                                      bin
    short_transform_cycles  short      the same for a short occasion            3,500
-   finish_ns               workload   ns from the occasion's last west sample  360,000
+   finish_ns               workload   ns from the occasion's closing sample    360,000
                                       to antenna 1's last bin
    ======================= ========== ======================================== =========
 
@@ -1272,12 +1277,12 @@ then both, after which it resets the core and fronthaul domains. Every bin
 and tag that leaves is compared with the reference model's, an occasion
 cut by an event must raise the overrun flags that the run expects for it,
 and the occasions after each event must match the model exactly. Its
-figure, ``stop_recovery_cycles``, counts core cycles from the last restart
-to antenna 1's last bin of the first clean occasion, with a limit of
-50,000. The run is one of the testbench's runs, so sign-off's gate-level
-simulation repeats it on the final netlist. P39c's sign-off gave 10,659
-cycles on the RTL and 10,659 on the final netlist, in each of its four
-seeds (1,946 bins checked). A shift simulation through all
+figure, ``stop_recovery_cycles``, counts core cycles from the release of
+the run's last reset to antenna 1's last bin of the first clean occasion,
+with a limit of 50,000. The run is one of the testbench's runs, so
+sign-off's gate-level simulation repeats it on the final netlist. P39c's
+sign-off gave 10,659 cycles on the RTL and 10,659 on the final netlist, in
+each of its four seeds (1,946 bins checked). A shift simulation through all
 chains and a four-state simulation in which no control output is unknown
 after reset complete the checks.
 
