@@ -47,9 +47,7 @@ lassign [violations] setup hold slew cap antennas
 # changed (flow/eco_route.tcl), and the extraction and figures of the result
 # (flow/eco_check.tcl). A second round takes what the first left: on P38
 # the one round left 36 slew misses, 3 capacitance misses, 20 antenna nets
-# and setup at -0.109 ns. A third takes what the second left: P39's second
-# round took the antenna nets from 24 to 3 and capacitance misses from 5 to
-# 1, and stopped there.
+# and setup at -0.109 ns.
 proc run_session {log script env} {
     set code 0
     if {[catch {exec sh -c "$env openroad -no_init -exit $script > $log 2>&1"}]} {
@@ -63,7 +61,7 @@ proc run_session {log script env} {
 
 set current routed
 set round 0
-while {($setup < 0 || $hold < 0 || $slew || $cap || $antennas) && $round < 3} {
+while {($setup < 0 || $hold < 0 || $slew || $cap || $antennas) && $round < 2} {
     incr round
     if {[run_session $stage_dir/eco_repair_$round.log flow/eco_repair.tcl \
             "ECO_IN=$stage_dir/$current.odb ECO_SPEF=$stage_dir/$current ECO_OUT=$stage_dir/unrouted_$round.odb ECO_SPLIT=$::env(ECO_SPLIT)"]} {
