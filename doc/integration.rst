@@ -14,8 +14,13 @@ Eboli-PRACH is one flat hard block, top module ``eboli_prach``, in sky130hd
 with ten ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros and a core clock of
 83.33 MHz. The block is not signed off. Its latest sign-off, run P39c,
 left two checks open (antenna and electrical) with every other check
-passing once its stale slack row is gone, and section 9 lists what is open. The hand-off views were
-written from P39c's final database by ``make views``. They are the GDS,
+passing once its stale slack row is gone, and section 9 lists what is
+open. P39c is of the RTL before two repairs inside the block, to the
+compensation FIR and to the FIFO reset handshake, which change no port,
+register or budget. Run P40 carries them and has not yet reached its
+final database, so the figures below are P39c's unless a run is named.
+The hand-off views were written from P39c's final database by ``make
+views``. They are the GDS,
 the LEF abstract, Liberty at ss, tt and ff, the final and scan-inserted
 netlists, SPEF at the maximum, minimum and nominal RC corners and the
 constraints of the functional and shift modes, and the Liberty views are
@@ -299,7 +304,7 @@ The block has 16 scan chains of mux-D flops with asynchronous reset. Each
 chain stays inside one clock domain, so no lockup latch is needed, and no
 chain ends on a synchronizer's first stage. Chains are stitched by location
 after placement and start and end at the south edge. Chain n runs from
-``scan_in[n]`` to ``scan_out[n]``. The table gives the chains as P38's
+``scan_in[n]`` to ``scan_out[n]``. The table gives the chains as P40's
 scan stage stitched them.
 
 .. table:: Scan chains
@@ -307,9 +312,9 @@ scan stage stitched them.
    ======== ========== ========== ============== ================
    Chains   Domain     Clock      Domain flops   Flops per chain
    ======== ========== ========== ============== ================
-   0 to 6   core       core_clk   7,669          1,095 or 1,096
-   7 to 13  sample     smp_clk    7,584          1,083 or 1,084
-   14       fronthaul  fh_clk     74             74
+   0 to 6   core       core_clk   7,671          1,095 or 1,096
+   7 to 13  sample     smp_clk    7,585          1,083 or 1,084
+   14       fronthaul  fh_clk     75             75
    15       register   pclk       230            230
    ======== ========== ========== ============== ================
 
