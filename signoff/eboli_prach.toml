@@ -75,7 +75,7 @@ reason = "toggles, levels, Gray pointers and the FIFO reset handshakes, each thr
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n", "core_soft_reset", "fh_soft_reset", "u_clock_reset.eng_release", "u_clock_reset.fh_released"]
-reason = "asserted asynchronously and released through each domain's reset_sync; a reset changes only single-bit flags that the other domains read through a sync_2ff, since the FIFO pointers have no reset, and the release states reach pclk through sync_2ff (specification, sections 7.1 and 7.4)"
+reason = "asserted asynchronously and released through each domain's reset_sync; a core or fronthaul reset changes only single-bit flags that the other domains read through a sync_2ff (the FIFO pointers have no reset) and the kernel read word, which pclk takes only after a new acknowledge and never while the core is in reset; the release states reach pclk through sync_2ff (specification, sections 6.3, 7.1 and 7.4)"
 
 [[crossing]]
 scheme = "qualified"
