@@ -7,6 +7,7 @@ ROUTE_THREADS ?= 12
 TIMING_DRIVEN ?= 1
 CLOCK_SPACING ?= 0
 ECO_SPLIT     ?= 0
+ECO_RESUME    ?= 0
 BUILD       ?= build/flow
 RTL_FILES   ?= $(sort $(wildcard rtl/*.v))
 SIGNOFF     ?= signoff/eboli_prach.toml
@@ -169,7 +170,7 @@ eco: $(BUILD)/eco/key
 $(BUILD)/eco/key: $(BUILD)/detail_route/key FORCE
 	$(call stage,$@,flow/eco.tcl flow/eco_lib.tcl flow/eco_repair.tcl flow/route_points.py flow/port_buffers.tcl flow/eco_route.tcl flow/eco_check.tcl flow/hold_links.tcl flow/extract.tcl flow/clock_nets.tcl flow/clock_rc.tcl flow/load.tcl $(SDC_FILES) \
 	    $(BUILD)/detail_route/eboli_prach.odb,$(ROUTE_THREADS) $(ECO_SPLIT), \
-	    NUM_THREADS=$(ROUTE_THREADS) STAGE_DIR=$(BUILD)/eco ROUTED_ODB=$(BUILD)/detail_route/eboli_prach.odb ECO_SPLIT=$(ECO_SPLIT) \
+	    NUM_THREADS=$(ROUTE_THREADS) STAGE_DIR=$(BUILD)/eco ROUTED_ODB=$(BUILD)/detail_route/eboli_prach.odb ECO_SPLIT=$(ECO_SPLIT) ECO_RESUME=$(ECO_RESUME) \
 	    $(OPENROAD) flow/eco.tcl > $(BUILD)/eco/eco.log 2>&1 \
 	    && { $(call insertion,$(BUILD)/eco,$(BUILD)/eco/routed.odb,$(BUILD)/eco/routed,routed); } \
 	    && { $(call insertion,$(BUILD)/eco,$(BUILD)/eco/eboli_prach.odb,$(BUILD)/eco/final,eco); } \

@@ -36,8 +36,33 @@ puts "eco: $renamed nets renamed apart from their buffers"
 
 source flow/eco_lib.tcl
 
-extract routed
-lassign [violations] setup hold slew cap antennas
+# ECO_RESUME=N (0 by default) starts at round N + 1 from round N's
+# database, extraction and figures in the stage folder, after a run of this
+# stage on the same input stopped in a later round. The stage's key leaves
+# it out, since the rounds repeat exactly at a fixed thread count (P40's
+# round 1 gave the same figures and database size in two runs); a run
+# without it repeats every round.
+set resume 0
+if {[info exists ::env(ECO_RESUME)] && $::env(ECO_RESUME) ne ""} {
+    set resume $::env(ECO_RESUME)
+}
+if {$resume > 0} {
+    set check $stage_dir/eco_check_$resume.log
+    foreach file [list $stage_dir/routed.odb $stage_dir/eco_$resume.odb $check] {
+        if {![file exists $file] || [file mtime $file] < [file mtime $::env(ROUTED_ODB)]} {
+            error "eco: ECO_RESUME=$resume needs $file from a run on the present routed database"
+        }
+    }
+    set figures [exec grep {^eco figures} $check]
+    if {![regexp {setup (\S+) ns, hold (\S+) ns, slew (\d+), capacitance (\d+), antenna nets (\d+)} $figures \
+            -> setup hold slew cap antennas]} {
+        error "eco: no figures in $check"
+    }
+    puts "eco: resumed after round $resume: $figures"
+} else {
+    extract routed
+    lassign [violations] setup hold slew cap antennas
+}
 
 # ----------------------------------------------------------------------------
 # Rounds of repair
@@ -61,10 +86,21 @@ proc run_session {log script env} {
 
 set current routed
 set round 0
+if {$resume > 0} {
+    set current eco_$resume
+    set round $resume
+}
 while {($setup < 0 || $hold < 0 || $slew || $cap || $antennas) && $round < 2} {
     incr round
-    if {[run_session $stage_dir/eco_repair_$round.log flow/eco_repair.tcl \
-            "ECO_IN=$stage_dir/$current.odb ECO_SPEF=$stage_dir/$current ECO_OUT=$stage_dir/unrouted_$round.odb ECO_SPLIT=$::env(ECO_SPLIT)"]} {
+    set repair_env "ECO_IN=$stage_dir/$current.odb ECO_SPEF=$stage_dir/$current ECO_OUT=$stage_dir/unrouted_$round.odb ECO_SPLIT=$::env(ECO_SPLIT)"
+    set code [run_session $stage_dir/eco_repair_$round.log flow/eco_repair.tcl "$repair_env ECO_NO_UNBUFFER=0"]
+    if {$code > 128} {
+        # Killed by a signal (a crash in the tool, see flow/eco_repair.tcl)
+        file rename -force $stage_dir/eco_repair_$round.log $stage_dir/eco_repair_${round}_crash.log
+        puts "eco: repair of round $round ended with code $code, run again without buffer removal"
+        set code [run_session $stage_dir/eco_repair_$round.log flow/eco_repair.tcl "$repair_env ECO_NO_UNBUFFER=1"]
+    }
+    if {$code} {
         error "eco: repair of round $round failed, see $stage_dir/eco_repair_$round.log"
     }
     puts "eco: round $round: [join [lsearch -all -inline -glob [split [exec cat $stage_dir/eco_repair_$round.log] \n] {eco:*}] {; }]"

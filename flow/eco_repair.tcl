@@ -224,7 +224,16 @@ foreach inst $port_buffers {
 puts "eco: [llength $port_buffers] port buffers"
 
 repair_design
-repair_timing -setup -repair_tns 100 -setup_margin 0.05
+# OpenROAD's buffer removal stopped P40's second round with signal 11
+# (rsz::Resizer::estimateSlewsAfterBufferRemoval, under UnbufferMove), so
+# flow/eco.tcl runs a round whose repair was killed by a signal again with
+# ECO_NO_UNBUFFER=1, and buffer removal is then left out of the moves.
+if {[info exists ::env(ECO_NO_UNBUFFER)] && $::env(ECO_NO_UNBUFFER)} {
+    puts "eco: setup repair without buffer removal"
+    repair_timing -setup -repair_tns 100 -setup_margin 0.05 -skip_buffer_removal
+} else {
+    repair_timing -setup -repair_tns 100 -setup_margin 0.05
+}
 # scan_en is released for hold repair, so the shift links from each Q to
 # the next SCD are repaired as well
 unset_case_analysis [get_ports scan_en]
