@@ -12,14 +12,12 @@ Eboli-PRACH integration notes
 
 Eboli-PRACH is one flat hard block, top module ``eboli_prach``, in sky130hd
 with ten ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros and a core clock of
-83.33 MHz. The block is not signed off. Its latest sign-off, run P39c,
-left two checks open (antenna and electrical) with every other check
-passing once its stale slack row is gone, and section 9 lists what is
-open. P39c is of the RTL before two repairs inside the block, to the
+83.33 MHz. The block is not signed off. Its latest sign-off, run P40,
+left three checks open (slack, antenna and electrical), and section 9
+lists what is open. P40 carries two repairs inside the block, to the
 compensation FIR and to the FIFO reset handshake, which change no port,
-register or budget. Run P40 carries them and has not yet reached its
-final database, so the figures below are P39c's unless a run is named.
-The hand-off views were written from P39c's final database by ``make
+register or budget. The figures below are P40's unless a run is named.
+The hand-off views were written from P40's final database by ``make
 views``. They are the GDS,
 the LEF abstract, Liberty at ss, tt and ff, the final and scan-inserted
 netlists, SPEF at the maximum, minimum and nominal RC corners and the
@@ -43,9 +41,9 @@ The die is 3,520.84 by 2,355.52 um (8,293,409 um2). It holds a core of
 3,500.60 by 2,333.76 um whose south-west corner lies at (10.12, 10.88) um
 in the die. The outline was frozen at RTL freeze, and the die area is one of
 the block's locked goals. Utilization was 46% at placement
-(P18) and is 49.0% on the final database, which adds the clock trees,
-repair buffers, hold buffers, 18 port buffers and 906 antenna diodes
-(P39c). The SRAM positions are given in
+(P18) and is 49.2% on the final database, which adds the clock trees,
+repair buffers, hold buffers, 19 port buffers and the antenna diodes
+(P40). The SRAM positions are given in
 the block specification, section 11.2.
 
 Signals and clocks are routed on met1 to met4. The block draws nothing on
@@ -125,19 +123,19 @@ invalidates the analysis.
 The block's limit is a static drop of 3% of the supply on each rail,
 counting 5 mW for each SRAM, measured from the crossings above. The chip's
 own drop to the crossings adds to it and must be budgeted at chip level.
-The table gives P39c's result.
+The table gives P40's result.
 
 .. table:: Static IR drop
 
    ======= ========= ===================================== =====================
    Rail    Limit     Worst drop                            Run
    ======= ========= ===================================== =====================
-   vccd1   3%        31.1 mV, 1.73% (estimate)             P39c sign-off
-   vssd1   3%        6.68 mV, 0.37% (estimate)             P39c sign-off
+   vccd1   3%        31.1 mV, 1.73% (estimate)             P40 sign-off
+   vssd1   3%        6.47 mV, 0.36% (estimate)             P40 sign-off
    ======= ========= ===================================== =====================
 
-The analysis is made at the power of the workload run, which P39c's power
-check gave as 202.5 mW in the functional mode. The SRAMs count 5 mW each,
+The analysis is made at the power of the workload run, which P40's power
+check gave as 196.0 mW in the functional mode. The SRAMs count 5 mW each,
 so both figures are estimates.
 
 4 Clocks
@@ -150,31 +148,30 @@ Each clock enters on the edge of its interface and has its own tree. The
 insertion delay is the mean latency from the clock pin to the sinks at the
 slow corner, held within 0.2 ns of its target. The skew window is the
 spread from the earliest to the latest sink. The table gives the
-insertion and window targets, and the figures measured on P39c's final
+insertion and window targets, and the figures measured on P40's final
 database with extracted parasitics at ss.
 
 .. table:: Clock entry and insertion
 
    ========= ================= =========== ========== ========= ======== ============= ==========
-   Clock     Pin               Period (ns) Shift (ns) Insertion Window   P39c          P39c window
+   Clock     Pin               Period (ns) Shift (ns) Insertion Window   P40           P40 window
                                                                          insertion
    ========= ================= =========== ========== ========= ======== ============= ==========
-   core_clk  south-west corner 12.000      40.000     4.0 ns    0.6 ns   4.235 ns,     1.187 ns,
-                                                                         missed        missed
-   smp_clk   west, mid-height  16.276      40.000     3.0 ns    0.5 ns   2.908 ns      0.274 ns
-   fh_clk    east, mid-height  20.000      40.000     3.0 ns    0.5 ns   2.967 ns      0.106 ns
-   pclk      south             40.000      40.000     3.0 ns    0.5 ns   2.927 ns      0.110 ns
+   core_clk  south-west corner 12.000      40.000     4.0 ns    0.6 ns   4.104 ns      1.339 ns,
+                                                                                       missed
+   smp_clk   west, mid-height  16.276      40.000     3.0 ns    0.5 ns   3.011 ns      0.433 ns
+   fh_clk    east, mid-height  20.000      40.000     3.0 ns    0.5 ns   3.007 ns      0.110 ns
+   pclk      south             40.000      40.000     3.0 ns    0.5 ns   2.963 ns      0.169 ns
    ========= ================= =========== ========== ========= ======== ============= ==========
 
-Two targets are missed on P39c, both on the core tree: its mean is
-4.235 ns, 0.035 ns beyond the 0.2 ns allowed, and its window is 1.187 ns
-(3.766 to 4.953 ns over 7,689 sinks). Global routing's balance of the
-trees left two groups late that had no delay cell to take out, and made
-one level-1 branch late with a delay cell at the end of a long wire. At
-ff the core window is 0.389 ns. The core sinks include the clock pins of
-the ten SRAMs, so the core figures are estimates. The sign-off's port
-skew check of every clock passes on P39c (core_clk 0.471 ns against
-0.5 ns at ss).
+One target is missed on P40, the core tree's window: 1.339 ns (3.709 to
+5.048 ns over 7,691 sinks). Global routing's balance of the trees left
+three groups in the engine channel 1.0 to 1.6 ns late on its estimates,
+behind spoke nets that detour round the lower working banks, with no
+delay cell to take out. At ff the core window is 0.472 ns. The core
+sinks include the clock pins of the ten SRAMs, so the core figures are
+estimates. The sign-off's port skew check of every clock passes on P40
+(core_clk 0.363 ns against 0.5 ns at ss).
 
 The core target of 4.0 ns balances the block with its neighbours on the
 same clock generator. The core tree hangs from the root gate, and delay
@@ -188,7 +185,7 @@ Port budgets count from the mean clock arrival at the block's registers,
 which is the pin edge plus the insertion delay. A chip register whose clock
 arrives at the same moment therefore sees the budgets of section 7
 unchanged. The handed-off constraints refer each budget to a register clock
-pin at the mean arrival of P39c's layout. The four clocks are asynchronous
+pin at the mean arrival of P40's layout. The four clocks are asynchronous
 to each other, and the block synchronizes every crossing itself.
 
 4.2 Root clock gate
@@ -209,19 +206,19 @@ table below gives how each property of the gate is shown.
    ============================= ================================================
    Property                      How it is shown
    ============================= ================================================
-   stop and restart within four  The clock stop simulation passes on P39c's final
+   stop and restart within four  The clock stop simulation passes on P40's final
    cycles                        netlist (limit 4 cycles), with a start 4
                                  cycles and a stop 3 cycles after each of its
                                  36 requests.
    no truncated pulse            The same simulation checks that each gated
                                  pulse has the full 6.000 ns high time of
-                                 core_clk (2,144 pulses on P39c). On the layout
+                                 core_clk (2,149 pulses on P40). On the layout
                                  it rests on the clock gating check of the
                                  gate's GATE pin against its clock, from
-                                 gate_enable: setup slack 6.009 ns and hold
-                                 slack 4.807 ns at ss, 9.645 ns and 1.701 ns
+                                 gate_enable: setup slack 6.006 ns and hold
+                                 slack 4.811 ns at ss, 9.646 ns and 1.700 ns
                                  at ff, with the sign-off's constraints and
-                                 P39c's extracted parasitics (a report of that
+                                 P40's extracted parasitics (a report of that
                                  one pin at each corner, not a sign-off run).
    ============================= ================================================
 
@@ -322,7 +319,7 @@ In shift mode ``test_mode`` and ``scan_en`` are 1 and all four clocks run
 at 25 MHz (40 ns) from the tester. ``test_mode`` holds every reset off,
 whatever the soft-reset flops shift, and ``scan_en`` opens the root clock
 gate. In functional mode both pins must be tied to 0. The scan shift
-simulation passes through every chain on P39c's final netlist. The SRAMs
+simulation passes through every chain on P40's final netlist. The SRAMs
 are not on the chains and have no built-in test.
 
 7 Port budgets
@@ -362,34 +359,34 @@ input driving cell, the output load and the 5% derates, so the chip's own
 drivers, loads and derates apply to their arcs. ``make views`` compares
 each view with the block's flat timing at its corner on one port of each
 kind and fails when a figure differs by more than 0.01 ns (0.2 fF for
-capacitance). The table gives that comparison on P39c's final views, each
+capacitance). The table gives that comparison on P40's final views, each
 corner measured in a session of its own. None of these paths crosses an
 SRAM, and every figure is within the tolerance.
 
-.. table:: Liberty views against flat timing, P39c (ns, pF)
+.. table:: Liberty views against flat timing, P40 (ns, pF)
 
    ============== ================ ========= ========= ========= ==========
    Port           Figure           ss        tt        ff        Largest
                                                                  difference
    ============== ================ ========= ========= ========= ==========
-   iq_data[0]     setup            -2.0266   -1.2247   -0.8481   0.0000
-   iq_data[0]     hold             2.3012    1.3455    0.9255    0.0000
-   bin_ready      setup            2.2507    1.0622    0.6068    0.0000
-   bin_ready      hold             1.2619    0.7732    0.5471    0.0000
-   bin_data[0]    clock to output  5.4220    2.9277    1.9249    0.0001
-   apb_addr[2]    setup            9.1261    4.7014    2.8384    0.0000
-   apb_addr[2]    hold             1.1779    0.7150    0.4951    0.0000
-   apb_rdata[0]   clock to output  4.5471    2.4447    1.5929    0.0000
-   core_clk       capacitance      0.0125    0.0125    0.0122    0.0000
-   smp_clk        capacitance      0.0042    0.0041    0.0040    0.0000
-   fh_clk         capacitance      0.0045    0.0045    0.0044    0.0000
-   pclk           capacitance      0.0041    0.0040    0.0039    0.0000
+   iq_data[0]     setup            -2.0219   -1.2038   -0.8312   0.0000
+   iq_data[0]     hold             2.2937    1.3173    0.9047    0.0000
+   bin_ready      setup            2.0923    0.9619    0.5463    0.0000
+   bin_ready      hold             1.2424    0.8127    0.5585    0.0000
+   bin_data[0]    clock to output  5.2804    2.8540    1.8633    0.0000
+   apb_addr[2]    setup            9.0406    4.6135    2.8220    0.0000
+   apb_addr[2]    hold             1.2790    0.7836    0.5314    0.0000
+   apb_rdata[0]   clock to output  4.6022    2.4781    1.6152    0.0000
+   core_clk       capacitance      0.0127    0.0126    0.0123    0.0000
+   smp_clk        capacitance      0.0038    0.0037    0.0037    0.0000
+   fh_clk         capacitance      0.0046    0.0045    0.0043    0.0000
+   pclk           capacitance      0.0040    0.0039    0.0039    0.0000
    ============== ================ ========= ========= ========= ==========
 
-Every signal port of P39c has a buffer at its pin. The ECO put a buf_4 at
-the 18 that met logic directly on P39's routed database (13 iq_data bits,
-apb_addr[0] and [1], scan_en, scan_in[0] and scan_out[0]); the clock
-ports lead to their trees' root cells.
+Every signal port of P40 has a buffer at its pin. The ECO put a buf_4 at
+the 19 that met logic directly on P40's routed database (15 iq_data bits,
+iq_ant, scan_en, scan_in[0] and scan_out[0]); the clock ports lead to
+their trees' root cells.
 
 The figures are the flat timing's. A view written with the output load
 in place counted the 10 fF twice in its clock-to-output tables (0.10 ns
@@ -408,20 +405,23 @@ the ports in section 9.
 ============
 
 The block is not signed off, and the items below are open in its sign-off
-configuration. Each gives its figure and the run that made it. Setup and
-hold at every corner, routing, DRC, LVS, the grid, IR drop, power and
-every clock's port skew pass on P39c.
+configuration. Each gives its figure and the run that made it. Hold at
+every corner, routing, DRC, LVS, the grid, IR drop, power and every
+clock's port skew pass on P40.
 
 .. table:: Open items
 
    ================= ======================================================= ==============
    Item              Figure                                                  Run
    ================= ======================================================= ==============
-   antenna           3 nets, worst 623.76 against 400 on met3                P39c sign-off
-   electrical        slew over on 33 pins at ss (worst 4.735 ns against      P39c sign-off
-                     1.5), capacitance over on 1 pin at ss
-   core_clk tree     mean 4.235 ns against 4.0 within 0.2 ns, window         P39c final
-                     1.187 ns against 0.6 ns at ss                           database
-   mutants           three survivors, none visible at the ports, both bars   P39c sign-off
+   slack             setup -0.521 ns in func at ss on 6 endpoints of capture P40 sign-off
+                     bank 1's request logic, behind a repeater placed by the
+                     die's south edge on a detoured route
+   antenna           3 nets, worst 1259.72 against 400 on met3               P40 sign-off
+   electrical        slew over on 61 pins at ss (worst 9.346 ns against      P40 sign-off
+                     1.5), capacitance over on 4 pins at ss
+   core_clk tree     window 1.339 ns against 0.6 ns at ss (mean 4.104 ns,    P40 final
+                     within 0.2 ns of 4.0)                                   database
+   mutants           three survivors, none visible at the ports, both bars   P40 sign-off
                      met
    ================= ======================================================= ==============

@@ -1280,7 +1280,7 @@ and the occasions after each event must match the model exactly. Its
 figure, ``stop_recovery_cycles``, counts core cycles from the release of
 the run's last reset to antenna 1's last bin of the first clean occasion,
 with a limit of 50,000. The run is one of the testbench's runs, so
-sign-off's gate-level simulation repeats it on the final netlist. P39c's
+sign-off's gate-level simulation repeats it on the final netlist. P40's
 sign-off gave 10,659 cycles on the RTL and 10,659 on the final netlist, in
 each of its four seeds (1,946 bins checked). A shift simulation through all
 chains and a four-state simulation in which no control output is unknown
