@@ -37,7 +37,7 @@ insertion = INSERTION_ODB=$(2) $(if $(3),INSERTION_SPEF=$(3)) $(if $(5),INSERTIO
 # Overflow left in a global routing database (scripts/route_overflow.py)
 overflow  = OVERFLOW_ODB=$(1) openroad -no_init -python -exit scripts/route_overflow.py
 
-.PHONY: all synth floorplan global-place place scan cts clock-insertion global-route route-overflow detail-route eco eco-hold final \
+.PHONY: all synth floorplan global-place place scan cts clock-insertion global-route route-overflow detail-route eco eco-detour eco-hold final \
         reports check ci-flow early ci bench model-check units signoff signoff-own xstate clock-stop power-sources views clean-flow FORCE
 all: final
 
@@ -176,12 +176,23 @@ $(BUILD)/eco/key: $(BUILD)/detail_route/key FORCE
 	    && { $(call insertion,$(BUILD)/eco,$(BUILD)/eco/eboli_prach.odb,$(BUILD)/eco/final,eco); } \
 	    || { tail -20 $(BUILD)/eco/eco.log; false; })
 
+# Repeaters and routes that the ECO's input kept on detours
+# (flow/eco_detour.tcl)
+eco-detour: $(BUILD)/eco_detour/key
+$(BUILD)/eco_detour/key: $(BUILD)/eco/key FORCE
+	$(call stage,$@,flow/eco_detour.tcl flow/eco_move.tcl flow/detours.py flow/eco_repair.tcl flow/eco_lib.tcl flow/route_points.py flow/port_buffers.tcl flow/eco_route.tcl flow/eco_check.tcl flow/hold_links.tcl flow/extract.tcl flow/clock_nets.tcl flow/clock_rc.tcl flow/load.tcl $(SDC_FILES) \
+	    $(BUILD)/eco/eboli_prach.odb,$(ROUTE_THREADS), \
+	    NUM_THREADS=$(ROUTE_THREADS) STAGE_DIR=$(BUILD)/eco_detour ECO_ODB=$(BUILD)/eco/eboli_prach.odb \
+	    $(OPENROAD) flow/eco_detour.tcl > $(BUILD)/eco_detour/eco_detour.log 2>&1 \
+	    && { $(call insertion,$(BUILD)/eco_detour,$(BUILD)/eco_detour/eboli_prach.odb,$(BUILD)/eco_detour/final,detour); } \
+	    || { tail -20 $(BUILD)/eco_detour/eco_detour.log; false; })
+
 # A last round of hold repair on the ECO's result (flow/eco_hold.tcl)
 eco-hold: $(BUILD)/eco_hold/key
-$(BUILD)/eco_hold/key: $(BUILD)/eco/key FORCE
+$(BUILD)/eco_hold/key: $(BUILD)/eco_detour/key FORCE
 	$(call stage,$@,flow/eco_hold.tcl flow/eco_lib.tcl flow/eco_route.tcl flow/eco_check.tcl flow/hold_links.tcl flow/extract.tcl flow/clock_nets.tcl flow/clock_rc.tcl flow/load.tcl $(SDC_FILES) \
-	    $(BUILD)/eco/eboli_prach.odb,$(ROUTE_THREADS), \
-	    NUM_THREADS=$(ROUTE_THREADS) STAGE_DIR=$(BUILD)/eco_hold ECO_ODB=$(BUILD)/eco/eboli_prach.odb ECO_SPEF=$(BUILD)/eco/final \
+	    $(BUILD)/eco_detour/eboli_prach.odb,$(ROUTE_THREADS), \
+	    NUM_THREADS=$(ROUTE_THREADS) STAGE_DIR=$(BUILD)/eco_hold ECO_ODB=$(BUILD)/eco_detour/eboli_prach.odb ECO_SPEF=$(BUILD)/eco_detour/final \
 	    $(OPENROAD) flow/eco_hold.tcl > $(BUILD)/eco_hold/eco_hold.log 2>&1 \
 	    && { $(call insertion,$(BUILD)/eco_hold,$(BUILD)/eco_hold/eboli_prach.odb,$(BUILD)/eco_hold/final,hold); } \
 	    || { tail -20 $(BUILD)/eco_hold/eco_hold.log; false; })
