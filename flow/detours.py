@@ -12,17 +12,27 @@
 # Routes are listed for rerouting where a signal net runs more than twice
 # its pins' half perimeter plus 400 um, and where a clock net above the
 # leaves runs more than 100 um on met1 and met2 (an ECO reroute took one
-# core spoke net, core_clk_tree_224585, 1,492 um onto them).
+# core spoke net, core_clk_tree_224585, 1,492 um onto them). Such a net is
+# listed as a trunk: flow/eco_move.tcl takes its antenna diodes off, with
+# which the global router leaves it off met4.
+#
+# Only repeaters more than 300 um outside their pins' box move. In P40 the
+# tree stage's database had 361 repeaters 100 to 300 um out and none
+# farther, and global routing's repair took the count beyond 300 um from
+# none to 249; moving every repeater beyond 100 um (P41, 674) left 1,381
+# nets to reroute and the detailed router at 4,505 violations after ten
+# iterations.
 #
 # Inputs (environment): ODB, the routed database; OUT, the file written,
-# with lines "move instance x y" (the new centre, in database units) and
-# "unroute net".
+# with lines "move instance x y" (the new centre, in database units),
+# "unroute net" and "trunk net" (a clock trunk net). SCOPE=trunks lists
+# the clock trunk nets alone.
 
 import os
 
 import odb
 
-FAR = 100.0
+FAR = 300.0
 HALO = 6.0
 DETOUR_FACTOR = 2.0
 DETOUR_ADD = 400.0
@@ -141,7 +151,10 @@ def is_trunk(net):
 # ----------------------------------------------------------------------------
 lines = []
 moved = 0
+trunks_only = os.environ.get("SCOPE", "all") == "trunks"
 for inst in block.getInsts():
+    if trunks_only:
+        break
     master = inst.getMaster()
     if not is_repeater(master) or inst.isDoNotTouch():
         continue
@@ -179,8 +192,10 @@ for net in block.getNets():
             continue
         lengths = layer_lengths(wire)
         if (lengths.get("met1", 0) + lengths.get("met2", 0)) / microns > CLOCK_LOW_METAL:
-            lines.append("unroute %s" % net.getName())
+            lines.append("trunk %s" % net.getName())
             low_clock += 1
+        continue
+    if trunks_only:
         continue
     points = net_points(net)
     if len(points) < 2:

@@ -2,9 +2,16 @@
 # eco_move.tcl  Repeaters back to their pins, detoured nets unrouted
 # ----------------------------------------------------------------------------
 # Inputs (environment): ECO_IN, the routed database; ECO_OUT, the database
-# written, with the nets of every moved repeater and every detoured net
+# written, with the nets of every moved repeater and every listed net
 # unrouted for the detailed router (flow/eco_route.tcl). Moves and nets
-# come from flow/detours.py.
+# come from flow/detours.py; DETOUR_SCOPE=trunks lists the clock trunk
+# nets alone.
+#
+# The incremental global router reroutes a net only where its pins moved
+# or changed: a listed net whose pins stayed kept its old guides in P41
+# and would be drawn along its detour again. Such a net therefore loses
+# one input pin in a first incremental round and gets it back in a
+# second, and each round reroutes it.
 
 source flow/load.tcl
 set stage_dir $::env(STAGE_DIR)
@@ -26,7 +33,8 @@ set_placement_padding -masters {sky130_fd_sc_hd__o21ai_0 sky130_fd_sc_hd__and2_0
 puts "eco move: [mark_clock_nets] clock nets marked"
 
 set block [ord::get_db_block]
-exec sh -c "ODB=$::env(ECO_IN) OUT=$stage_dir/detours.txt\
+set scope [expr {[info exists ::env(DETOUR_SCOPE)] ? $::env(DETOUR_SCOPE) : "all"}]
+exec sh -c "ODB=$::env(ECO_IN) OUT=$stage_dir/detours.txt SCOPE=$scope\
     openroad -no_init -python -exit flow/detours.py > $stage_dir/detours.log 2>&1"
 puts "eco move: [exec grep {^detours:} $stage_dir/detours.log]"
 
@@ -36,6 +44,8 @@ global_route -start_incremental -allow_congestion -resistance_aware
 # Moves
 # ----------------------------------------------------------------------------
 set moved {}
+set listed {}
+set trunks {}
 set unrouted {}
 set channel [open $stage_dir/detours.txt]
 while {[gets $channel line] >= 0} {
@@ -50,7 +60,10 @@ while {[gets $channel line] >= 0} {
             lappend moved $inst
         }
         unroute {
-            lappend unrouted [$block findNet [lindex $fields 1]]
+            lappend listed [$block findNet [lindex $fields 1]]
+        }
+        trunk {
+            lappend trunks [$block findNet [lindex $fields 1]]
         }
     }
 }
@@ -78,11 +91,80 @@ foreach inst $moved {
     }
 }
 set unrouted [lsort -unique $unrouted]
-foreach net $unrouted {
+# A trunk net without diodes is held off a pin instead (below)
+foreach net $trunks {
+    set with_diode 0
+    foreach term [$net getITerms] {
+        if {[string match *diode* [[[$term getInst] getMaster] getName]]} {
+            set with_diode 1
+        }
+    }
+    if {!$with_diode} {
+        lappend listed $net
+    }
+}
+# Listed nets that no move touched lose one input pin for the first round,
+# a diode's where the net has one
+set held {}
+foreach net [lsort -unique $listed] {
+    if {[lsearch -exact $unrouted $net] >= 0} continue
+    set pick ""
+    foreach term [$net getITerms] {
+        if {![$term isInputSignal]} continue
+        if {$pick eq "" || [string match *diode* [[[$term getInst] getMaster] getName]]} {
+            set pick $term
+        }
+    }
+    if {$pick eq ""} continue
+    set inst [$pick getInst]
+    set touch [list [$net isDoNotTouch] [$inst isDoNotTouch]]
+    $net setDoNotTouch 0
+    $inst setDoNotTouch 0
+    $pick disconnect
+    lappend held [list $pick $net $touch]
+    lappend unrouted $net
+}
+foreach net [concat $unrouted $trunks] {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
 }
 global_route -end_incremental -allow_congestion -resistance_aware -verbose
-puts "eco move: [llength $moved] repeaters moved, [llength $unrouted] nets unrouted"
+set diodes 0
+if {[llength $held] || [llength $trunks]} {
+    global_route -start_incremental -allow_congestion -resistance_aware
+    foreach entry $held {
+        lassign $entry term net touch
+        $term connect $net
+        $net setDoNotTouch [lindex $touch 0]
+        [$term getInst] setDoNotTouch [lindex $touch 1]
+    }
+    # A clock trunk net loses its antenna diodes. With them the global router
+    # put core_clk_tree_224585 on met1 to met3 (met1 800 um, met2 1,104 um,
+    # met3 552 um of guides) and without them on met3 and met4 (683 and
+    # 1,097 um), in probes on P40's ECO database. Its route before the ECO,
+    # 5,167 um on met3 and met4, broke the met3 side-area ratio (466 against
+    # 400); a route of half that length is expected to keep within it, and the
+    # check after the reroute counts any net that does not. They go in the
+    # second round, with the few held nets: in the first, among 544 rerouted
+    # nets, the net's guides ran 5,430 um round the working banks (P42's
+    # first try).
+    foreach net $trunks {
+        set touch [$net isDoNotTouch]
+        $net setDoNotTouch 0
+        foreach term [$net getITerms] {
+            set inst [$term getInst]
+            if {[string match *diode* [[$inst getMaster] getName]]} {
+                odb::dbInst_destroy $inst
+                incr diodes
+            }
+        }
+        $net setDoNotTouch $touch
+    }
+    global_route -end_incremental -allow_congestion -resistance_aware -verbose
+}
+set unrouted [lsort -unique [concat $unrouted $trunks]]
+puts "eco move: [llength $moved] repeaters moved, [llength $unrouted] nets unrouted,\
+    [llength $held] of them rerouted with a pin held off and back, $diodes diodes taken off\
+    [llength $trunks] clock trunk nets"
 write_db $::env(ECO_OUT)
