@@ -10,33 +10,28 @@
 # the macro from which the pins are nearest once the macro is walked round.
 #
 # Routes are listed for rerouting where a signal net runs more than twice
-# its pins' half perimeter plus 400 um, and where a clock net above the
-# leaves runs more than 100 um on met1 and met2 (an ECO reroute took one
-# core spoke net, core_clk_tree_224585, 1,492 um onto them). Such a net is
-# listed as a trunk: flow/eco_move.tcl takes its antenna diodes off, with
-# which the global router leaves it off met4.
+# its pins' half perimeter plus 400 um.
 #
-# Only repeaters more than 300 um outside their pins' box move. In P40 the
-# tree stage's database had 361 repeaters 100 to 300 um out and none
-# farther, and global routing's repair took the count beyond 300 um from
-# none to 249; moving every repeater beyond 100 um (P41, 674) left 1,381
-# nets to reroute and the detailed router at 4,505 violations after ten
-# iterations.
+# A repeater moves only where it stands more than 100 um outside its pins'
+# box and one of its two nets is such a detoured route: 28 of the 674
+# repeaters beyond 100 um on P40's ECO database. Moving all 674 (P41) or
+# the 249 beyond 300 um (P42) left the detailed router far from done
+# (P41: 4,505 violations after ten iterations; P42: 2,473 after
+# seventeen), since the moved repeaters and their nets crowd regions whose
+# global routes overflow.
 #
 # Inputs (environment): ODB, the routed database; OUT, the file written,
-# with lines "move instance x y" (the new centre, in database units),
-# "unroute net" and "trunk net" (a clock trunk net). SCOPE=trunks lists
-# the clock trunk nets alone.
+# with lines "move instance x y" (the new centre, in database units) and
+# "unroute net".
 
 import os
 
 import odb
 
-FAR = 300.0
+FAR = 100.0
 HALO = 6.0
 DETOUR_FACTOR = 2.0
 DETOUR_ADD = 400.0
-CLOCK_LOW_METAL = 100.0
 
 db = odb.dbDatabase.create()
 odb.read_db(db, os.environ["ODB"])
@@ -113,48 +108,29 @@ def new_place(points):
     return target
 
 
-def layer_lengths(wire):
-    lengths = {}
-    decoder = odb.dbWireDecoder()
-    decoder.begin(wire)
-    layer = None
-    last = None
-    op = decoder.next()
-    while op != odb.dbWireDecoder.END_DECODE:
-        if op in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT,
-                  odb.dbWireDecoder.VWIRE):
-            layer = decoder.getLayer().getName()
-            last = None
-        elif op in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT):
-            point = decoder.getPoint()[:2] if op == odb.dbWireDecoder.POINT else decoder.getPoint_ext()[:2]
-            if last is not None:
-                lengths[layer] = lengths.get(layer, 0) + abs(point[0] - last[0]) + abs(point[1] - last[1])
-            last = point
-        elif op in (odb.dbWireDecoder.VIA, odb.dbWireDecoder.TECH_VIA):
-            via = decoder.getVia() if op == odb.dbWireDecoder.VIA else decoder.getTechVia()
-            layer = via.getTopLayer().getName()
-        op = decoder.next()
-    return lengths
-
-
-# A clock net above the leaves drives no register or macro
-def is_trunk(net):
-    for term in net.getITerms():
-        master = term.getInst().getMaster()
-        if term.isInputSignal() and (master.isBlock() or (master.isSequential() and "clkp" not in master.getName())):
-            return False
-    return True
-
+# ----------------------------------------------------------------------------
+# Detoured routes
+# ----------------------------------------------------------------------------
+lines = []
+detoured = set()
+for net in block.getNets():
+    wire = net.getWire()
+    if net.isSpecial() or wire is None or net.getSigType() in ("POWER", "GROUND", "CLOCK"):
+        continue
+    points = net_points(net)
+    if len(points) < 2:
+        continue
+    half_perimeter = (max(p[0] for p in points) - min(p[0] for p in points)
+                      + max(p[1] for p in points) - min(p[1] for p in points)) / microns
+    if wire.getLength() / microns > DETOUR_FACTOR * half_perimeter + DETOUR_ADD:
+        lines.append("unroute %s" % net.getName())
+        detoured.add(net.getName())
 
 # ----------------------------------------------------------------------------
 # Repeaters off their pins' box
 # ----------------------------------------------------------------------------
-lines = []
 moved = 0
-trunks_only = os.environ.get("SCOPE", "all") == "trunks"
 for inst in block.getInsts():
-    if trunks_only:
-        break
     master = inst.getMaster()
     if not is_repeater(master) or inst.isDoNotTouch():
         continue
@@ -164,6 +140,8 @@ for inst in block.getInsts():
         continue
     nets = (inputs[0].getNet(), outputs[0].getNet())
     if any(net.getSigType() == "CLOCK" for net in nets):
+        continue
+    if not any(net.getName() in detoured for net in nets):
         continue
     points = net_points(nets[0], inst) + net_points(nets[1], inst)
     if len(points) < 2:
@@ -178,35 +156,6 @@ for inst in block.getInsts():
     lines.append("move %s %d %d" % (inst.getName(), x, y))
     moved += 1
 
-# ----------------------------------------------------------------------------
-# Detoured routes
-# ----------------------------------------------------------------------------
-detoured = 0
-low_clock = 0
-for net in block.getNets():
-    wire = net.getWire()
-    if net.isSpecial() or wire is None or net.getSigType() in ("POWER", "GROUND"):
-        continue
-    if net.getSigType() == "CLOCK":
-        if not is_trunk(net):
-            continue
-        lengths = layer_lengths(wire)
-        if (lengths.get("met1", 0) + lengths.get("met2", 0)) / microns > CLOCK_LOW_METAL:
-            lines.append("trunk %s" % net.getName())
-            low_clock += 1
-        continue
-    if trunks_only:
-        continue
-    points = net_points(net)
-    if len(points) < 2:
-        continue
-    half_perimeter = (max(p[0] for p in points) - min(p[0] for p in points)
-                      + max(p[1] for p in points) - min(p[1] for p in points)) / microns
-    if wire.getLength() / microns > DETOUR_FACTOR * half_perimeter + DETOUR_ADD:
-        lines.append("unroute %s" % net.getName())
-        detoured += 1
-
 with open(os.environ["OUT"], "w") as out:
     out.write("\n".join(lines) + "\n")
-print("detours: %d repeaters to move, %d detoured signal nets, %d clock trunk nets on met1 and met2"
-      % (moved, detoured, low_clock))
+print("detours: %d repeaters to move, %d detoured signal nets" % (moved, len(detoured)))

@@ -2,12 +2,12 @@
 # eco_detour.tcl  Detour repair on the ECO's routed database
 # ----------------------------------------------------------------------------
 # Repeaters that global routing's repair placed along detoured routes are
-# moved back to their pins, detoured nets and clock nets pushed onto met1
-# and met2 are rerouted (flow/eco_move.tcl), and one round of the ECO's
-# repair (flow/eco_repair.tcl) then takes what the new routes leave. A
-# last pass reroutes the clock trunk nets alone where that repair put them
-# on met1 and met2 again. Each step runs in an openroad session of its own,
-# as in flow/eco.tcl.
+# moved back to their pins and detoured nets are rerouted
+# (flow/eco_move.tcl), and one round of the ECO's repair
+# (flow/eco_repair.tcl) then takes what the new routes leave. Each
+# step runs in an openroad session of its own, as in flow/eco.tcl. Clock
+# trunk nets left on met1 and met2 are lifted in the hold round
+# (flow/eco_hold.tcl).
 #
 # Inputs (environment): ECO_ODB, the ECO's database. The stage writes
 # eboli_prach.odb and final_{max,min,nom}.spef.
@@ -87,24 +87,6 @@ if {$setup < 0 || $hold < 0 || $slew || $cap || $antennas} {
     reroute repair
     check repair repaired
     set current repaired
-
-    # The repair's antenna round can put diodes on a clock trunk net again,
-    # and its reroute then takes the net off met4: such nets go round once
-    # more without their diodes
-    foreach file {detours.txt detours.log} {
-        file rename -force $stage_dir/$file $stage_dir/move_$file
-    }
-    if {[run_session $stage_dir/eco_move_trunks.log flow/eco_move.tcl \
-            "ECO_IN=$stage_dir/repaired.odb ECO_OUT=$stage_dir/unrouted_trunks.odb DETOUR_SCOPE=trunks"]} {
-        error "eco detour: the trunk pass failed, see $stage_dir/eco_move_trunks.log"
-    }
-    set trunk_line [exec grep {^eco move: detours:} $stage_dir/eco_move_trunks.log]
-    puts "eco detour: trunk pass: $trunk_line"
-    if {![regexp {, 0 clock trunk nets} $trunk_line]} {
-        reroute trunks
-        check trunks trunks
-        set current trunks
-    }
 }
 
 # ----------------------------------------------------------------------------

@@ -12,6 +12,18 @@
 # slow and fast corners only, and on P39's worst path tt was 0.016 ns
 # worse than ff, so the margin is 0.05 ns.
 #
+#
+# The round also lifts the clock trunk nets that earlier reroutes left on
+# met1 and met2 (more than 100 um of their guides). OpenROAD's incremental
+# global router gave such nets met1 and met2 despite set_routing_layers
+# -clock met3-met4: P42's detour stage rerouted core_clk_tree_224585 with
+# 690 um of met1 and 1,104 um of met2 guides, which is the spoke behind
+# the core clock's late groups (1.3 ns at ss on P40). Their guides are
+# rewritten here: each met1 or met2 wire guide longer than two global
+# routing cells moves to met3 or met4 (the same direction), and each
+# shorter one gets via guides up to met4, so that the pins stay reached;
+# the detailed router then draws the nets in the new guides.
+#
 # Inputs (environment): ECO_ODB, the ECO's database; ECO_SPEF, the stem of
 # its extracted parasitics. The stage writes eboli_prach.odb and
 # final_{max,min,nom}.spef.
@@ -41,7 +53,62 @@ set hold [sta::worst_slack_cmd min]
 set_case_analysis 0 [get_ports scan_en]
 puts [format "eco hold: hold %.3f ns before the round" [expr {$hold * 1e9}]]
 
-if {$hold >= 0.05e-9} {
+# ----------------------------------------------------------------------------
+# Clock trunk nets on met1 and met2
+# ----------------------------------------------------------------------------
+# Wire guides of a net on met1 and met2, in database units
+proc trunk_low_guides {net} {
+    set length 0
+    foreach guide [$net getGuides] {
+        set layer [[$guide getLayer] getName]
+        if {$layer in {met1 met2} && $layer eq [[$guide getViaLayer] getName]} {
+            set box [$guide getBox]
+            incr length [expr {max([$box dx], [$box dy])}]
+        }
+    }
+    return $length
+}
+proc lift_trunk_guides {net} {
+    set tech [ord::get_db_tech]
+    set guides [$net getGuides]
+    set gcell {}
+    foreach guide $guides {
+        set box [$guide getBox]
+        lappend gcell [expr {min([$box dx], [$box dy])}]
+    }
+    set gcell [tcl::mathfunc::min {*}$gcell]
+    set adds {}
+    foreach guide $guides {
+        set layer [[$guide getLayer] getName]
+        if {$layer ni {met1 met2}} continue
+        set box [$guide getBox]
+        set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        if {$layer eq [[$guide getViaLayer] getName] && max([$box dx], [$box dy]) > 2 * $gcell} {
+            set up [dict get {met1 met3 met2 met4} $layer]
+            lappend adds [list $up $up {*}$corners]
+            odb::dbGuide_destroy $guide
+        } else {
+            lappend adds [list met2 met3 {*}$corners] [list met3 met4 {*}$corners]
+        }
+    }
+    foreach add [lsort -unique $adds] {
+        lassign $add layer via x0 y0 x1 y1
+        odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via] \
+            [odb::Rect lifted $x0 $y0 $x1 $y1] 0
+    }
+}
+set microns [$block getDbUnitsPerMicron]
+set low_trunks {}
+foreach net [clock_trunk_nets] {
+    set low [trunk_low_guides $net]
+    if {$low > 100 * $microns} {
+        lappend low_trunks $net
+        puts [format "eco hold: clock trunk net %s has %.0f um of met1 and met2 guides" \
+            [$net getName] [expr {double($low) / $microns}]]
+    }
+}
+
+if {$hold >= 0.05e-9 && [llength $low_trunks] == 0} {
     write_db $stage_dir/eboli_prach.odb
     foreach rc {max min nom} {
         file copy -force $::env(ECO_SPEF)_$rc.spef $stage_dir/final_$rc.spef
@@ -125,6 +192,13 @@ foreach net [clock_tree_nets] {
         }
     }
 }
+foreach net $low_trunks {
+    lift_trunk_guides $net
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "eco hold: [llength $low_trunks] clock trunk nets lifted to met3 and met4"
 write_db $stage_dir/unrouted.odb
 
 # Reroute and figures, each attempt in a session of its own, as in the ECO

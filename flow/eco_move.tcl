@@ -4,8 +4,7 @@
 # Inputs (environment): ECO_IN, the routed database; ECO_OUT, the database
 # written, with the nets of every moved repeater and every listed net
 # unrouted for the detailed router (flow/eco_route.tcl). Moves and nets
-# come from flow/detours.py; DETOUR_SCOPE=trunks lists the clock trunk
-# nets alone.
+# come from flow/detours.py.
 #
 # The incremental global router reroutes a net only where its pins moved
 # or changed: a listed net whose pins stayed kept its old guides in P41
@@ -33,8 +32,7 @@ set_placement_padding -masters {sky130_fd_sc_hd__o21ai_0 sky130_fd_sc_hd__and2_0
 puts "eco move: [mark_clock_nets] clock nets marked"
 
 set block [ord::get_db_block]
-set scope [expr {[info exists ::env(DETOUR_SCOPE)] ? $::env(DETOUR_SCOPE) : "all"}]
-exec sh -c "ODB=$::env(ECO_IN) OUT=$stage_dir/detours.txt SCOPE=$scope\
+exec sh -c "ODB=$::env(ECO_IN) OUT=$stage_dir/detours.txt\
     openroad -no_init -python -exit flow/detours.py > $stage_dir/detours.log 2>&1"
 puts "eco move: [exec grep {^detours:} $stage_dir/detours.log]"
 
@@ -45,7 +43,6 @@ global_route -start_incremental -allow_congestion -resistance_aware
 # ----------------------------------------------------------------------------
 set moved {}
 set listed {}
-set trunks {}
 set unrouted {}
 set channel [open $stage_dir/detours.txt]
 while {[gets $channel line] >= 0} {
@@ -61,9 +58,6 @@ while {[gets $channel line] >= 0} {
         }
         unroute {
             lappend listed [$block findNet [lindex $fields 1]]
-        }
-        trunk {
-            lappend trunks [$block findNet [lindex $fields 1]]
         }
     }
 }
@@ -91,18 +85,6 @@ foreach inst $moved {
     }
 }
 set unrouted [lsort -unique $unrouted]
-# A trunk net without diodes is held off a pin instead (below)
-foreach net $trunks {
-    set with_diode 0
-    foreach term [$net getITerms] {
-        if {[string match *diode* [[[$term getInst] getMaster] getName]]} {
-            set with_diode 1
-        }
-    }
-    if {!$with_diode} {
-        lappend listed $net
-    }
-}
 # Listed nets that no move touched lose one input pin for the first round,
 # a diode's where the net has one
 set held {}
@@ -124,14 +106,13 @@ foreach net [lsort -unique $listed] {
     lappend held [list $pick $net $touch]
     lappend unrouted $net
 }
-foreach net [concat $unrouted $trunks] {
+foreach net $unrouted {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
 }
 global_route -end_incremental -allow_congestion -resistance_aware -verbose
-set diodes 0
-if {[llength $held] || [llength $trunks]} {
+if {[llength $held]} {
     global_route -start_incremental -allow_congestion -resistance_aware
     foreach entry $held {
         lassign $entry term net touch
@@ -139,32 +120,8 @@ if {[llength $held] || [llength $trunks]} {
         $net setDoNotTouch [lindex $touch 0]
         [$term getInst] setDoNotTouch [lindex $touch 1]
     }
-    # A clock trunk net loses its antenna diodes. With them the global router
-    # put core_clk_tree_224585 on met1 to met3 (met1 800 um, met2 1,104 um,
-    # met3 552 um of guides) and without them on met3 and met4 (683 and
-    # 1,097 um), in probes on P40's ECO database. Its route before the ECO,
-    # 5,167 um on met3 and met4, broke the met3 side-area ratio (466 against
-    # 400); a route of half that length is expected to keep within it, and the
-    # check after the reroute counts any net that does not. They go in the
-    # second round, with the few held nets: in the first, among 544 rerouted
-    # nets, the net's guides ran 5,430 um round the working banks (P42's
-    # first try).
-    foreach net $trunks {
-        set touch [$net isDoNotTouch]
-        $net setDoNotTouch 0
-        foreach term [$net getITerms] {
-            set inst [$term getInst]
-            if {[string match *diode* [[$inst getMaster] getName]]} {
-                odb::dbInst_destroy $inst
-                incr diodes
-            }
-        }
-        $net setDoNotTouch $touch
-    }
     global_route -end_incremental -allow_congestion -resistance_aware -verbose
 }
-set unrouted [lsort -unique [concat $unrouted $trunks]]
 puts "eco move: [llength $moved] repeaters moved, [llength $unrouted] nets unrouted,\
-    [llength $held] of them rerouted with a pin held off and back, $diodes diodes taken off\
-    [llength $trunks] clock trunk nets"
+    [llength $held] of them rerouted with a pin held off and back"
 write_db $::env(ECO_OUT)
