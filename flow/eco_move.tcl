@@ -85,11 +85,9 @@ foreach inst $moved {
     }
 }
 set unrouted [lsort -unique $unrouted]
-# Listed nets that no move touched lose one input pin for the first round,
-# a diode's where the net has one
-set held {}
-foreach net [lsort -unique $listed] {
-    if {[lsearch -exact $unrouted $net] >= 0} continue
+# A net loses one input pin, a diode's where it has one; the pin comes
+# back in the next incremental round
+proc hold_off {net} {
     set pick ""
     foreach term [$net getITerms] {
         if {![$term isInputSignal]} continue
@@ -97,22 +95,17 @@ foreach net [lsort -unique $listed] {
             set pick $term
         }
     }
-    if {$pick eq ""} continue
+    if {$pick eq ""} {
+        return {}
+    }
     set inst [$pick getInst]
     set touch [list [$net isDoNotTouch] [$inst isDoNotTouch]]
     $net setDoNotTouch 0
     $inst setDoNotTouch 0
     $pick disconnect
-    lappend held [list $pick $net $touch]
-    lappend unrouted $net
+    return [list $pick $net $touch]
 }
-foreach net $unrouted {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
-global_route -end_incremental -allow_congestion -resistance_aware -verbose
-if {[llength $held]} {
+proc put_back {held} {
     global_route -start_incremental -allow_congestion -resistance_aware
     foreach entry $held {
         lassign $entry term net touch
@@ -122,6 +115,93 @@ if {[llength $held]} {
     }
     global_route -end_incremental -allow_congestion -resistance_aware -verbose
 }
+
+# Whether a net's wire guides run longer than twice its pins' half
+# perimeter plus 400 um, as flow/detours.py judges a routed net
+proc guides_detour {net} {
+    set microns [[ord::get_db_block] getDbUnitsPerMicron]
+    set length 0
+    foreach guide [$net getGuides] {
+        if {[[$guide getLayer] getName] eq [[$guide getViaLayer] getName]} {
+            set box [$guide getBox]
+            incr length [expr {max([$box dx], [$box dy])}]
+        }
+    }
+    set xs {}
+    set ys {}
+    foreach term [$net getITerms] {
+        lassign [$term getAvgXY] found x y
+        if {$found} {
+            lappend xs $x
+            lappend ys $y
+        }
+    }
+    foreach term [$net getBTerms] {
+        set box [$term getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    if {[llength $xs] < 2} {
+        return 0
+    }
+    set half_perimeter [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                              + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    return [expr {$length > 2 * $half_perimeter + 400 * $microns}]
+}
+
+# Listed nets that no move touched are held off a pin for the first round
+set held {}
+foreach net [lsort -unique $listed] {
+    if {[lsearch -exact $unrouted $net] >= 0} continue
+    set entry [hold_off $net]
+    if {[llength $entry]} {
+        lappend held $entry
+        lappend unrouted $net
+    }
+}
+foreach net $unrouted {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+global_route -end_incremental -allow_congestion -resistance_aware -verbose
+if {[llength $held]} {
+    put_back $held
+}
+
+# Rerouted nets whose new guides still detour go round again, a few at a
+# time, up to three rounds: in P43's first try the 95 nets of the first
+# round left net20328 (wire20344 to the moved wire25226, across capture
+# bank cap_a0_1) 6,071 um of guides for pins 500 um apart, where P42's
+# first round had given it 855 um.
+set again 0
+for {set round 1} {$round <= 3} {incr round} {
+    set redo {}
+    foreach net $unrouted {
+        if {[$net getSigType] ne "CLOCK" && [guides_detour $net]} {
+            lappend redo $net
+        }
+    }
+    puts "eco move: round $round of the detoured guides, [llength $redo] nets"
+    if {![llength $redo]} break
+    global_route -start_incremental -allow_congestion -resistance_aware
+    set held {}
+    foreach net $redo {
+        set entry [hold_off $net]
+        if {[llength $entry]} {
+            lappend held $entry
+        }
+    }
+    global_route -end_incremental -allow_congestion -resistance_aware -verbose
+    incr again [llength $held]
+    put_back $held
+}
+set left 0
+foreach net $unrouted {
+    if {[$net getSigType] ne "CLOCK" && [guides_detour $net]} {
+        incr left
+    }
+}
 puts "eco move: [llength $moved] repeaters moved, [llength $unrouted] nets unrouted,\
-    [llength $held] of them rerouted with a pin held off and back"
+    $again reroutes of detoured guides, $left nets with detoured guides left"
 write_db $::env(ECO_OUT)
