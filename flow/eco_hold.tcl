@@ -20,9 +20,12 @@
 # 690 um of met1 and 1,104 um of met2 guides, which is the spoke behind
 # the core clock's late groups (1.3 ns at ss on P40). Their guides are
 # rewritten here: each met1 or met2 wire guide longer than two global
-# routing cells moves to met3 or met4 (the same direction), and each
-# shorter one gets via guides up to met4, so that the pins stay reached;
-# the detailed router then draws the nets in the new guides.
+# routing cells moves to met3 or met4 (the same direction) and keeps one
+# cell at each end on its old layer, and every pin cell and shorter piece
+# gets met1 and via guides up to met4, so that the pins stay reached (a
+# pin under a lifted guide was cut off in P43's first hold round,
+# DRT-0218 on three nets); the detailed router then draws the nets in the
+# new guides.
 #
 # Inputs (environment): ECO_ODB, the ECO's database; ECO_SPEF, the stem of
 # its extracted parasitics. The stage writes eboli_prach.odb and
@@ -77,18 +80,37 @@ proc lift_trunk_guides {net} {
         lappend gcell [expr {min([$box dx], [$box dy])}]
     }
     set gcell [tcl::mathfunc::min {*}$gcell]
+    set stack {{met1 met2} {met2 met3} {met3 met4}}
     set adds {}
     foreach guide $guides {
         set layer [[$guide getLayer] getName]
-        if {$layer ni {met1 met2}} continue
+        if {$layer ni {li1 met1 met2}} continue
         set box [$guide getBox]
-        set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        if {$layer eq [[$guide getViaLayer] getName] && max([$box dx], [$box dy]) > 2 * $gcell} {
+        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+        if {$layer ne "li1" && $layer eq [[$guide getViaLayer] getName]
+                && max([$box dx], [$box dy]) > 2 * $gcell} {
             set up [dict get {met1 met3 met2 met4} $layer]
-            lappend adds [list $up $up {*}$corners]
+            lappend adds [list $up $up $x0 $y0 $x1 $y1]
+            # Each end keeps one cell on the old layer with vias up to met4
+            if {[$box dx] > [$box dy]} {
+                set ends [list [list $x0 $y0 [expr {$x0 + $gcell}] $y1] [list [expr {$x1 - $gcell}] $y0 $x1 $y1]]
+            } else {
+                set ends [list [list $x0 $y0 $x1 [expr {$y0 + $gcell}]] [list $x0 [expr {$y1 - $gcell}] $x1 $y1]]
+            }
+            foreach end $ends {
+                lappend adds [list $layer $layer {*}$end]
+                foreach pair $stack {
+                    lappend adds [list {*}$pair {*}$end]
+                }
+            }
             odb::dbGuide_destroy $guide
         } else {
-            lappend adds [list met2 met3 {*}$corners] [list met3 met4 {*}$corners]
+            # A pin's cell, or a short piece: met1 and vias up to met4, so
+            # that a pin under a lifted guide stays reached
+            lappend adds [list met1 met1 $x0 $y0 $x1 $y1]
+            foreach pair $stack {
+                lappend adds [list {*}$pair $x0 $y0 $x1 $y1]
+            }
         }
     }
     foreach add [lsort -unique $adds] {
