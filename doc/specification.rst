@@ -445,6 +445,16 @@ section gives the layout facts that the units share.
 The configuration registers are read by the sample and core domains as
 static values. Firmware writes them only while CTRL.ENABLE is clear.
 
+The core holds its own copy of the fields that set a job's length,
+addresses and end. The capture unit takes FORMAT.SHORT and REPS_M1 when
+an occasion opens and keeps them until the occasion completes, and the
+occasion queue carries SHORT with the occasion. The sequencer takes it
+from the queue when it starts the load of antenna 0 and holds it for
+both antennas' loads, transforms and readouts, and the output unit takes
+SCALE when an antenna's readout starts. A configuration write while BUSY
+is 1 therefore changes no occasion that is already open, and every unit
+finishes the occasion it holds in that occasion's format.
+
 5.4 Memory mapping
 ------------------
 
@@ -558,8 +568,9 @@ Signals that cross between domains use the schemes below.
    FIFO reset request and         either side    the other      four-phase handshake
    acknowledge                                                  (section 7.4)
    cfg_enable and its echo        pclk           smp_clk        level, sync_2ff both ways
-   configuration fields           pclk           smp_clk,       static while used
-                                                 core_clk
+   configuration fields           pclk           smp_clk,       static while used, held
+                                                 core_clk       per occasion in the core
+                                                                (section 5.3)
    CTRL.CORE_RESET, FH_RESET      pclk           core_clk,      asynchronous assertion,
                                                  fh_clk         reset_sync release
    overrun events                 smp_clk,       pclk           toggle, sync_2ff

@@ -7,6 +7,7 @@ module capture_unit (
     input  wire        rst_n,
     input  wire        cfg_short,
     input  wire [3:0]  cfg_reps_m1,
+    input  wire        job_short,
 
     input  wire        rd_valid,
     input  wire [40:0] rd_data,
@@ -24,6 +25,7 @@ module capture_unit (
     input  wire        load_done,
 
     output wire        queue_valid,
+    output wire        queue_short,
     output wire [1:0]  queue_region,
     output wire [2:0]  queue_occ,
     input  wire        queue_pop,
@@ -121,16 +123,24 @@ module capture_unit (
     reg        count_last1;
     reg  [3:0] region_busy0;
     reg  [3:0] region_busy1;
+    reg        done_short;
     reg  [1:0] done_region;
     reg  [2:0] done_occ;
 
+    // The format is taken when an occasion opens and held until it
+    // completes, and the queue passes it to the load. A configuration write
+    // while the core is busy then changes no occasion that is already open.
+    reg        occ_short;
+    reg  [3:0] occ_reps_m1;
+
     // sequence sizes
-    wire [9:0] n_minus2 = cfg_short ? 10'd137 : 10'd837;
+    wire [9:0] n_minus2 = occ_short ? 10'd137 : 10'd837;
 
     // regions taken by an occasion
     wire [3:0] region_onehot = 4'b0001 << region;
-    wire [3:0] region_mask   = cfg_short ? region_onehot : 4'b1111;
-    wire [3:0] release_mask  = cfg_short ? (4'b0001 << load_region) : 4'b1111;
+    wire [3:0] open_mask     = cfg_short ? region_onehot : 4'b1111;
+    wire [3:0] region_mask   = occ_short ? region_onehot : 4'b1111;
+    wire [3:0] release_mask  = job_short ? (4'b0001 << load_region) : 4'b1111;
 
     // word decode
     wire [9:0] count_sel      = word_ant ? count1 : count0;
@@ -139,7 +149,7 @@ module capture_unit (
     wire       started_sel    = word_ant ? started[1] : started[0];
     wire       finished_sel   = word_ant ? finished[1] : finished[0];
     wire       finished_other = word_ant ? finished[0] : finished[1];
-    wire       region_conflict = |((region_busy0 | region_busy1) & region_mask);
+    wire       region_conflict = |((region_busy0 | region_busy1) & open_mask);
 
     wire first0      = word_valid & word_first & ~word_ant;
     wire first1      = word_valid & word_first & word_ant;
@@ -150,19 +160,20 @@ module capture_unit (
     wire take        = word_valid & ~word_first & open & started_sel & ~finished_sel
                      & (word_occ == open_occ) & (word_rep == rep_sel);
     wire rep_end     = take & count_last_sel;
-    wire ant_done    = rep_end & (rep_sel == cfg_reps_m1);
+    wire ant_done    = rep_end & (rep_sel == occ_reps_m1);
     wire complete    = ant_done & finished_other;
 
     wire       write_word = open_new | start_ant1 | take;
     wire       add_word   = take & (rep_sel != 4'd0);
     wire [9:0] write_count = take ? count_sel : 10'd0;
-    wire [9:0] write_entry = cfg_short ? {region, write_count[7:0]} : write_count;
+    wire       entry_short = open_new ? cfg_short : occ_short;
+    wire [9:0] write_entry = entry_short ? {region, write_count[7:0]} : write_count;
     wire [1:0] write_bank  = {word_ant, write_entry[9]};
 
     // Superset of the read issued below, built from few inputs so that the
     // load arbitration path stays short.
     wire       read_maybe      = word_valid & ~word_first & (word_rep != 4'd0);
-    wire       read_maybe_half = cfg_short ? region[1] : count_sel[9];
+    wire       read_maybe_half = occ_short ? region[1] : count_sel[9];
 
     // The capture banks keep copies of this state, so its next value is
     // formed once here and loaded by every copy.
@@ -175,6 +186,7 @@ module capture_unit (
     reg  [9:0] count1_next;
     reg  [3:0] rep0_next;
     reg  [3:0] rep1_next;
+    reg        occ_short_next;
 
     always @(*) begin
         open_next = open;
@@ -186,10 +198,12 @@ module capture_unit (
         count1_next = count1;
         rep0_next = rep0;
         rep1_next = rep1;
+        occ_short_next = occ_short;
 
         // new occasion or discard
         if (open_new) begin
             open_next = 1'b1;
+            occ_short_next = cfg_short;
             open_occ_next = word_occ;
             started_next = 2'b01;
             finished_next = 2'b00;
@@ -230,7 +244,7 @@ module capture_unit (
         // occasion complete
         if (complete) begin
             open_next = 1'b0;
-            if (cfg_short)
+            if (occ_short)
                 region_next = region + 2'd1;
         end
     end
@@ -247,10 +261,13 @@ module capture_unit (
             count1 <= 10'd0;
             rep0 <= 4'd0;
             rep1 <= 4'd0;
+            occ_short <= 1'b0;
+            occ_reps_m1 <= 4'd0;
             count_last0 <= 1'b0;
             count_last1 <= 1'b0;
             region_busy0 <= 4'b0000;
             region_busy1 <= 4'b0000;
+            done_short <= 1'b0;
             done_region <= 2'd0;
             done_occ <= 3'd0;
             cap_overrun_toggle <= 1'b0;
@@ -264,6 +281,10 @@ module capture_unit (
             count1 <= count1_next;
             rep0 <= rep0_next;
             rep1 <= rep1_next;
+            occ_short <= occ_short_next;
+
+            if (open_new)
+                occ_reps_m1 <= cfg_reps_m1;
 
             if (drop_new)
                 cap_overrun_toggle <= ~cap_overrun_toggle;
@@ -283,7 +304,8 @@ module capture_unit (
 
             // occasion complete
             if (complete) begin
-                done_region <= cfg_short ? region : 2'd0;
+                done_short <= occ_short;
+                done_region <= occ_short ? region : 2'd0;
                 done_occ <= open_occ;
             end
 
@@ -387,7 +409,7 @@ module capture_unit (
     // Occasion queue
     // ========================================================================
 
-    reg  [4:0] queue_entry [0:3];
+    reg  [5:0] queue_entry [0:3];
     reg  [1:0] queue_head;
     reg  [1:0] queue_tail;
     reg  [2:0] queue_count;
@@ -408,10 +430,11 @@ module capture_unit (
 
     always @(posedge clk) begin
         if (stage6_push)
-            queue_entry[queue_tail] <= {done_region, done_occ};
+            queue_entry[queue_tail] <= {done_short, done_region, done_occ};
     end
 
     assign queue_valid  = queue_count != 3'd0;
+    assign queue_short  = queue_entry[queue_head][5];
     assign queue_region = queue_entry[queue_head][4:3];
     assign queue_occ    = queue_entry[queue_head][2:0];
 
@@ -492,6 +515,7 @@ module capture_unit (
             reg  [9:0] count1_copy;
             reg  [3:0] rep0_copy;
             reg  [3:0] rep1_copy;
+            reg        occ_short_copy;
             reg        stage6_valid_copy;
             reg  [1:0] stage6_bank_copy;
             reg  [8:0] stage6_addr_copy;
@@ -513,12 +537,12 @@ module capture_unit (
                                   & (word_rep == rep_sel_local);
             wire       add_word_local    = take_local & (rep_sel_local != 4'd0);
             wire [9:0] write_count_local = take_local ? count_sel_local : 10'd0;
-            wire [9:0] write_entry_local = cfg_short ? {region_copy, write_count_local[7:0]} : write_count_local;
+            wire [9:0] write_entry_local = occ_short_copy ? {region_copy, write_count_local[7:0]} : write_count_local;
             wire [1:0] write_bank_local  = {word_ant, write_entry_local[9]};
 
             // load reads
             wire       read_maybe_local      = word_valid_copy & ~word_first & (word_rep != 4'd0);
-            wire       read_maybe_half_local = cfg_short ? region_copy[1] : count_sel_local[9];
+            wire       read_maybe_half_local = occ_short_copy ? region_copy[1] : count_sel_local[9];
 
             wire [9:0] head_entry0_local = request_entry0_copy[request_head_copy];
             wire [9:0] head_entry1_local = request_entry1_copy[request_head_copy];
@@ -549,6 +573,7 @@ module capture_unit (
                     count1_copy <= 10'd0;
                     rep0_copy <= 4'd0;
                     rep1_copy <= 4'd0;
+                    occ_short_copy <= 1'b0;
                     stage6_valid_copy <= 1'b0;
                     request_head_copy <= 2'd0;
                     request_count_copy <= 3'd0;
@@ -563,6 +588,7 @@ module capture_unit (
                     count1_copy <= count1_next;
                     rep0_copy <= rep0_next;
                     rep1_copy <= rep1_next;
+                    occ_short_copy <= occ_short_next;
                     stage6_valid_copy <= stage5_valid;
                     if (issue_local)
                         request_head_copy <= request_head_copy + 2'd1;

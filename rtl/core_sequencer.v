@@ -7,9 +7,13 @@ module core_sequencer (
     input  wire       rst_n,
 
     input  wire       queue_valid,
+    input  wire       queue_short,
     input  wire [1:0] queue_region,
     input  wire [2:0] queue_occ,
     output reg        queue_pop,
+
+    // format of the occasion in the core, held for both antennas
+    output reg        job_short,
 
     output reg        permute_start,
     output wire       permute_ant,
@@ -51,6 +55,7 @@ module core_sequencer (
             antenna <= 1'b0;
             region <= 2'd0;
             occ <= 3'd0;
+            job_short <= 1'b0;
             queue_pop <= 1'b0;
             permute_start <= 1'b0;
             eng_start <= 1'b0;
@@ -69,6 +74,7 @@ module core_sequencer (
                         queue_pop <= 1'b1;
                         permute_start <= 1'b1;
                         antenna <= 1'b0;
+                        job_short <= queue_short;
                         region <= queue_region;
                         occ <= queue_occ;
                         phase <= LOAD;

@@ -146,9 +146,11 @@ wire [31:0] load_data0;
 wire [31:0] load_data1;
 wire        load_done;
 wire        queue_valid;
+wire        queue_short;
 wire [1:0]  queue_region;
 wire [2:0]  queue_occ;
 wire        queue_pop;
+wire        job_short;
 wire        capture_busy;
 wire        permute_start;
 wire        permute_ant;
@@ -538,7 +540,9 @@ capture_unit u_capture_unit (
     .load_data0         (load_data0),
     .load_data1         (load_data1),
     .load_done          (load_done),
+    .job_short          (job_short),
     .queue_valid        (queue_valid),
+    .queue_short        (queue_short),
     .queue_region       (queue_region),
     .queue_occ          (queue_occ),
     .queue_pop          (queue_pop),
@@ -585,7 +589,7 @@ capture_unit u_capture_unit (
 permute_unit u_permute_unit (
     .clk             (core_gclk),
     .rst_n           (eng_rst_n),
-    .cfg_short       (cfg_short),
+    .job_short       (job_short),
     .permute_start   (permute_start),
     .permute_ant     (permute_ant),
     .permute_region  (permute_region),
@@ -614,9 +618,11 @@ core_sequencer u_core_sequencer (
     .clk            (core_gclk),
     .rst_n          (eng_rst_n),
     .queue_valid    (queue_valid),
+    .queue_short    (queue_short),
     .queue_region   (queue_region),
     .queue_occ      (queue_occ),
     .queue_pop      (queue_pop),
+    .job_short      (job_short),
     .permute_start  (permute_start),
     .permute_ant    (permute_ant),
     .permute_region (permute_region),
@@ -641,7 +647,7 @@ core_sequencer u_core_sequencer (
 fft_engine u_fft_engine (
     .core_clk       (core_gclk),
     .core_rst_n     (eng_rst_n),
-    .cfg_short      (cfg_short),
+    .job_short      (job_short),
     .eng_start      (eng_start),
     .eng_done       (eng_done),
     .eng_exponent   (eng_exponent),
@@ -698,7 +704,7 @@ fft_engine u_fft_engine (
 output_unit u_output_unit (
     .core_clk      (core_gclk),
     .core_rst_n    (out_rst_n),
-    .cfg_short     (cfg_short),
+    .job_short     (job_short),
     .cfg_kshift    (cfg_kshift),
     .ou_start      (ou_start),
     .ou_ant        (ou_ant),

@@ -5,7 +5,7 @@
 module fft_engine (
   input  wire        core_clk,
   input  wire        core_rst_n,
-  input  wire        cfg_short,
+  input  wire        job_short,
 
   input  wire        eng_start,
   output reg         eng_done,
@@ -142,9 +142,9 @@ module fft_engine (
   // Format constants
   // --------------------------------------------------------------------------
 
-  wire [9:0]  quarter    = cfg_short ? 10'd128 : 10'd512;
-  wire [4:0]  pass_total = cfg_short ? 5'd18 : 5'd22;
-  wire [10:0] length_l   = cfg_short ? 11'd138 : 11'd838;
+  wire [9:0]  quarter    = job_short ? 10'd128 : 10'd512;
+  wire [4:0]  pass_total = job_short ? 5'd18 : 5'd22;
+  wire [10:0] length_l   = job_short ? 11'd138 : 11'd838;
 
   // --------------------------------------------------------------------------
   // Pass sequencing
@@ -190,7 +190,7 @@ module fft_engine (
   wire        next_pass  = pass_over & ~last_pass;
   wire        first_pass = eng_start & ~running;
   wire [4:0]  new_index  = first_pass ? 5'd0 : pass_index + 5'd1;
-  wire [29:0] new_config = pass_config(new_index, cfg_short);
+  wire [29:0] new_config = pass_config(new_index, job_short);
   wire [10:0] gen_mask   = gen_h_bit | gen_c_bit;
   wire [1:0]  pass_shift = flag14 ? 2'd2 : flag13 ? 2'd1 : 2'd0;
 

@@ -5,7 +5,7 @@
 module output_unit (
   input  wire        core_clk,
   input  wire        core_rst_n,
-  input  wire        cfg_short,
+  input  wire        job_short,
   input  wire [5:0]  cfg_kshift,
 
   input  wire        ou_start,
@@ -98,7 +98,7 @@ module output_unit (
       tag_ant      <= ou_ant;
       tag_occ      <= ou_occ;
       tag_exponent <= eng_exponent;
-      short_format <= cfg_short;
+      short_format <= job_short;
       shift_total  <= {2'd0, eng_exponent} + {{2{cfg_kshift[5]}}, cfg_kshift};
       x0           <= ld_x0;
       dc_i         <= ld_dc_i;

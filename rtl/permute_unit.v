@@ -5,7 +5,7 @@
 module permute_unit (
     input  wire        clk,
     input  wire        rst_n,
-    input  wire        cfg_short,
+    input  wire        job_short,
 
     input  wire        permute_start,
     input  wire        permute_ant,
@@ -39,12 +39,12 @@ module permute_unit (
     // ========================================================================
 
     // g is 837 (that is -2) for N 839 and 2 for N 139, and g^2 = 4 for both.
-    wire [11:0] n_one      = cfg_short ? 12'd139 : 12'd839;
-    wire [11:0] n_two      = cfg_short ? 12'd278 : 12'd1678;
-    wire [11:0] n_three    = cfg_short ? 12'd417 : 12'd2517;
-    wire  [9:0] root       = cfg_short ? 10'd2 : 10'd837;
-    wire  [8:0] last_pair  = cfg_short ? 9'd68 : 9'd418;
-    wire [10:0] last_index = cfg_short ? 11'd136 : 11'd836;
+    wire [11:0] n_one      = job_short ? 12'd139 : 12'd839;
+    wire [11:0] n_two      = job_short ? 12'd278 : 12'd1678;
+    wire [11:0] n_three    = job_short ? 12'd417 : 12'd2517;
+    wire  [9:0] root       = job_short ? 10'd2 : 10'd837;
+    wire  [8:0] last_pair  = job_short ? 9'd68 : 9'd418;
+    wire [10:0] last_index = job_short ? 11'd136 : 11'd836;
 
     // ========================================================================
     // Address recurrence
@@ -83,9 +83,9 @@ module permute_unit (
     // Four credits match the four request slots in capture_unit.
     wire send = sending & ((credits != 3'd0) | load_issue);
 
-    wire [9:0] even_entry = cfg_short ? {load_region, even_power[7:0]} : even_power;
-    wire [9:0] odd_entry  = cfg_short ? {load_region, odd_power[7:0]} : odd_power;
-    wire [9:0] zero_entry = cfg_short ? {load_region, 8'd0} : 10'd0;
+    wire [9:0] even_entry = job_short ? {load_region, even_power[7:0]} : even_power;
+    wire [9:0] odd_entry  = job_short ? {load_region, odd_power[7:0]} : odd_power;
+    wire [9:0] zero_entry = job_short ? {load_region, 8'd0} : 10'd0;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

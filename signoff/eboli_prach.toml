@@ -106,7 +106,7 @@ reason = "the read word is held in core flops and taken in pclk only after the s
 scheme = "static"
 from   = ["cfg_cic_log2", "cfg_reps_m1", "cfg_short", "cfg_slot_len", "cfg_cp_len", "cfg_rep_len",
           "cfg_step", "cfg_start_offset", "cfg_phase_step", "cfg_out_shift", "cfg_kshift"]
-reason = "configuration is written by firmware only while the occasion engine is disabled, and is static while used (interface, section 8.1)"
+reason = "configuration is written by firmware only while the occasion engine is disabled (interface, section 8.1); the core takes the fields that set an occasion's format into its own registers when the occasion opens or its readout starts, so a write that meets such a take changes only that occasion (specification, section 5.3)"
 
 # ----------------------------------------------------------------------------
 # Structure
