@@ -17,10 +17,11 @@ module eboli_prach_tb;
     localparam int MAX_ERRORS  = 30;
 
     // Block classes, in order of growing freedom
-    localparam int MUST      = 0;
-    localparam int MAY_EXACT = 1;
-    localparam int MAY_ANY   = 2;
-    localparam int ABSENT    = 3;
+    localparam int MUST        = 0;
+    localparam int MAY_EXACT   = 1;
+    localparam int MAY_ANY     = 2;
+    localparam int UNSPECIFIED = 3;
+    localparam int ABSENT      = 4;
 
     // Block states
     localparam int NONE     = 0;
@@ -446,6 +447,7 @@ module eboli_prach_tb;
     int     slot_class      [0:7][0:1];
     int     slot_state      [0:7][0:1];
     bit     slot_reported   [0:7];
+    int     slot_length     [0:7];
     longint slot_last_cycle [0:7];
     real    slot_last_time  [0:7];
     longint slot_done_cycle [0:7][0:1];
@@ -481,6 +483,7 @@ module eboli_prach_tb;
         slot_file[d]       = file_occasion_at(index);
         slot_seq[d]        = seq_counter++;
         slot_reported[d]   = 1'b0;
+        slot_length[d]     = case_n;
         for (int a = 0; a < 2; a++) begin
             slot_class[d][a] = (slot_file[d] >= 0) ? open_class : MAY_ANY;
             slot_state[d][a] = NONE;
@@ -551,7 +554,7 @@ module eboli_prach_tb;
     // One line for each occasion that has settled, touched or not
     function automatic void report_occasions();
         string state_name [4] = '{"none", "running", "complete", "cut"};
-        string class_name [4] = '{"must", "exact if out", "any", "dropped"};
+        string class_name [5] = '{"must", "exact if out", "any", "unspecified", "dropped"};
         for (int d = 0; d < 8; d++)
             if (slot_used[d] && !slot_reported[d] && slot_state[d][0] != RUNNING && slot_state[d][1] != RUNNING) begin
                 note($sformatf("occasion %0d: antenna 0 %s (%s), antenna 1 %s (%s)", d,
@@ -576,6 +579,7 @@ module eboli_prach_tb;
     int     mon_ant;
     int     mon_index;
     int     mon_base;
+    int     mon_length;
     int     mon_exponent;
     int     mon_mismatches;
     int     bins_total   = 0;
@@ -598,6 +602,7 @@ module eboli_prach_tb;
         mon_base       = -1;
         mon_exponent   = exponent;
         mon_mismatches = 0;
+        mon_length     = case_n;
         if (!slot_used[occ]) begin
             error($sformatf("block of occasion %0d antenna %0d, which was never opened", occ, ant));
             slot_class[occ][ant] = MAY_ANY;
@@ -611,8 +616,9 @@ module eboli_prach_tb;
         if (ant == 1 && slot_state[occ][0] == NONE && slot_class[occ][0] == MUST)
             error($sformatf("occasion %0d antenna 1 ahead of antenna 0", occ));
         slot_state[occ][ant] = RUNNING;
+        mon_length = slot_length[occ];
         file = slot_file[occ];
-        if (file >= 0 && slot_class[occ][ant] != MAY_ANY)
+        if (file >= 0 && slot_class[occ][ant] < MAY_ANY)
             mon_base = exp_base[file][ant];
         if (mon_base >= 0 && exponent != int'(exp_mem[mon_base][37:32]))
             error($sformatf("occasion %0d antenna %0d exponent %0d, expected %0d",
@@ -620,6 +626,7 @@ module eboli_prach_tb;
     endfunction
 
     function automatic void take_bin(logic [11:0] tag, logic [31:0] data);
+        bit unspecified;
         bins_total++;
         last_bin_time = $realtime;
         if (tag[11]) begin
@@ -631,13 +638,16 @@ module eboli_prach_tb;
             return;
         end
 
-        if (int'(tag[8:6]) != mon_occ || int'(tag[9]) != mon_ant || int'(tag[5:0]) != mon_exponent)
+        // A block whose format changed in the core may have any length, so
+        // only its last marker ends it.
+        unspecified = slot_class[mon_occ][mon_ant] == UNSPECIFIED;
+        if (!unspecified && (int'(tag[8:6]) != mon_occ || int'(tag[9]) != mon_ant || int'(tag[5:0]) != mon_exponent))
             error($sformatf("bin %0d of occasion %0d antenna %0d carries tag %03x",
                             mon_index, mon_occ, mon_ant, tag));
-        if (tag[10] != (mon_index == case_n - 1))
+        if (!unspecified && tag[10] != (mon_index == mon_length - 1))
             error($sformatf("last marker %0d on bin %0d of occasion %0d antenna %0d",
                             tag[10], mon_index, mon_occ, mon_ant));
-        if (mon_base >= 0 && mon_index < case_n && data !== exp_mem[mon_base + mon_index][31:0]) begin
+        if (mon_base >= 0 && mon_index < mon_length && data !== exp_mem[mon_base + mon_index][31:0]) begin
             if (mon_mismatches < 4)
                 error($sformatf("occasion %0d antenna %0d bin %0d is %08x, expected %08x",
                                 mon_occ, mon_ant, mon_index, data, exp_mem[mon_base + mon_index][31:0]));
@@ -645,10 +655,10 @@ module eboli_prach_tb;
         end
         mon_index++;
 
-        if (tag[10] || mon_index >= case_n) begin
+        if (tag[10] || (!unspecified && mon_index >= mon_length)) begin
             if (mon_mismatches > 0)
                 note($sformatf("occasion %0d antenna %0d: %0d of %0d bins differ",
-                               mon_occ, mon_ant, mon_mismatches, case_n));
+                               mon_occ, mon_ant, mon_mismatches, mon_length));
             slot_state[mon_occ][mon_ant]      = tag[10] ? COMPLETE : CUT;
             slot_done_cycle[mon_occ][mon_ant] = core_cycles;
             slot_done_time[mon_occ][mon_ant]  = $realtime;
@@ -843,7 +853,7 @@ module eboli_prach_tb;
             raise_class(mon_occ, mon_ant, MAY_EXACT);
             slot_state[mon_occ][mon_ant] = CUT;
             mon_open = 1'b0;
-            if (case_n - mon_index < 40)
+            if (mon_length - mon_index < 40)
                 touch_next(mon_occ, mon_ant);
         end else
             touch_next(-1, 1);
@@ -1224,6 +1234,96 @@ module eboli_prach_tb;
                                 deltas[v]));
         end
         expect_overruns(1'b0, 1'b0, "b2b_reps");
+    endtask
+
+    // Format changes with an occasion in the core
+
+    // Until count bins of block (d, a) have left, or all of it, as seen at
+    // the falling fh_clk edge after the bin
+    task automatic wait_block(int d, int a, int count, int limit_us, output bit seen);
+        real limit = $realtime + limit_us * 1000.0;
+        seen = 1'b0;
+        while (!seen && $realtime < limit) begin
+            @(negedge fh_clk);
+            seen = slot_state[d][a] == COMPLETE || (mon_open && mon_occ == d && mon_ant == a && mon_index >= count);
+        end
+        if (!seen)
+            error($sformatf("occasion %0d antenna %0d: %0d bins not out within %0d us", d, a, count, limit_us));
+    endtask
+
+    // The firmware sequence of a format change, without a wait for BUSY.
+    // The case files write FORMAT first and CTRL last, so FORMAT reaches the
+    // core four pclk edges after the setup cycle of the disable starts.
+    // Blocks of occasion d that have not left whole are not specified from
+    // then on.
+    task automatic change_format(int d, string name);
+        logic [12:0] addr;
+        ctrl_value &= ~CTRL_ENABLE;
+        apb_write_check(ADDR_CTRL, ctrl_value);
+        enable_seen = 1'b0;
+        for (int a = 0; a < 2; a++)
+            raise_class(d, a, UNSPECIFIED);
+        if (mon_open && mon_occ == d)
+            mon_base = -1;
+        load_case(name);
+
+        for (int p = 0; p < 127 && cfg_mem[2 * p] != 32'hFFFF_FFFF; p++) begin
+            addr = cfg_mem[2 * p][12:0];
+            if (addr == ADDR_CTRL) begin
+                program_kernel();
+                ctrl_value = cfg_mem[2 * p + 1];
+            end
+            apb_write_check(addr, cfg_mem[2 * p + 1]);
+        end
+        wait_status_clear(ST_SMP_PENDING, 200, "SMP_PENDING");
+        enable_seen = 1'b1;
+    endtask
+
+    // Each change is timed from an event of the occasion in the core: bin
+    // count of antenna 0 on the east port, or its last window sample where
+    // count is 0. The occasion that follows in the new format is checked
+    // up to the next change, and the last one whole.
+    task automatic test_format_changes();
+        // The changes, in order: long to short 40 us after the last window
+        // sample, in antenna 0's forward transform, and short to long 410 ns
+        // after antenna 0's last bin. FORMAT then reaches the core 592 or
+        // 612 ns after that bin, between the last request (555 ns) and the
+        // last word (627 ns) of antenna 1's load, a window of six core
+        // cycles. Long to short follows 1.8 us after antenna 0's last bin,
+        // in antenna 1's load, and short to long at antenna 0's 20th bin, in
+        // its readout.
+        string names  [4] = '{"short30k", "long5k", "short15k", "long5k"};
+        int    counts [4] = '{0, 139, 839, 20};
+        real   delays [4] = '{40000.0, 410.0, 1800.0, 0.0};
+        int    d;
+        bit    ok;
+        start_case("long5k");
+        replay(0);
+        d  = slot_of_file(0);
+        ok = d >= 0;
+
+        for (int point = 0; point < 4 && ok; point++) begin
+            if (counts[point] == 0)
+                #(slot_last_time[d] + delays[point] - $realtime);
+            else begin
+                wait_block(d, 0, counts[point], 400, ok);
+                if (!ok)
+                    break;
+                #(delays[point]);
+            end
+            change_format(d, names[point]);
+
+            // Bounded, as a format change must not leave the core busy
+            wait_status_clear(ST_BUSY, 5000, "BUSY after a format change");
+            replay(0);
+            d  = slot_of_file(0);
+            ok = d >= 0;
+            if (!ok)
+                error($sformatf("the occasion of %s did not open after the format change", names[point]));
+        end
+
+        wait_idle(800);
+        expect_overruns(1'b0, 1'b0, "format changes");
     endtask
 
     // Each reset alone in mid-traffic, then each at its minimum from a random start
@@ -1838,6 +1938,7 @@ module eboli_prach_tb;
                 run_case("short15k", 5, 400);
                 run_case("reps12", 0, 400);
                 run_case("saturation139", 0, 400);
+                test_format_changes();
             end
             "b2b_short":   test_b2b_short();
             "b2b_reps":    test_b2b_reps();
