@@ -2,30 +2,24 @@
 # eco_hold.tcl  A last round of hold repair on the ECO's routed database
 # ----------------------------------------------------------------------------
 # The ECO's rounds repair hold before their reroute, and each reroute moves
-# some clock and data nets again: P39's second round ended its repair at
-# +0.021 ns and its reroute at -0.082 ns, and the sign-off read -0.097 ns
-# at tt and -0.081 ns at ff on scan links between two core branches
-# (u_fft_engine.twiddle_1[29] to twiddle_1[31]/SCD). This round repairs
-# hold alone, on the ECO's extracted parasitics, with the clock trees held
-# and no antenna repair, so that only the nets of new or changed cells are
-# rerouted. The flow loads the
-# slow and fast corners only, and on P39's worst path tt was 0.016 ns
-# worse than ff, so the margin is 0.05 ns.
+# some clock and data nets again. This round repairs hold alone, on the
+# input's extracted parasitics, with the clock trees held and no antenna
+# repair, so that only the nets of new or changed cells are rerouted. The
+# flow loads the slow and fast corners only, and the typical corner's hold
+# can lie a little below the fast one's, so the margin is 0.05 ns.
 #
-#
-# The round also lifts the clock trunk nets that earlier reroutes left on
-# met1 and met2 (more than 100 um of their guides). OpenROAD's incremental
-# global router gave such nets met1 and met2 despite set_routing_layers
-# -clock met3-met4: P42's detour stage rerouted core_clk_tree_224585 with
-# 690 um of met1 and 1,104 um of met2 guides, which is the spoke behind
-# the core clock's late groups (1.3 ns at ss on P40). Their guides are
-# rewritten here: each met1 or met2 wire guide longer than two global
-# routing cells moves to met3 or met4 (the same direction) and keeps one
-# cell at each end on its old layer, and every pin cell and shorter piece
-# gets met1 and via guides up to met4, so that the pins stay reached (a
-# pin under a lifted guide was cut off in P43's first hold round,
-# DRT-0218 on three nets); the detailed router then draws the nets in the
-# new guides.
+# The round also mends two things in the clock trees:
+# - clock leaves whose register pins break the typical-corner slew bound
+#   are split in two (below);
+# - clock trunk nets that earlier reroutes left on met1 and met2 (more than
+#   100 um of their guides) are lifted. OpenROAD's incremental global
+#   router gives such nets met1 and met2 despite set_routing_layers -clock
+#   met3-met4. Their guides are rewritten: each met1 or met2 wire guide
+#   longer than two global routing cells moves to met3 or met4 (the same
+#   direction) and keeps one cell at each end on its old layer, and every
+#   pin cell and shorter piece gets met1 and via guides up to met4, so that
+#   the pins stay reached; the detailed router then draws the nets in the
+#   new guides.
 #
 # Inputs (environment): ECO_ODB, the ECO's database; ECO_SPEF, the stem of
 # its extracted parasitics. The stage writes eboli_prach.odb and
@@ -49,6 +43,19 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set_placement_padding -masters {sky130_fd_sc_hd__o21ai_0 sky130_fd_sc_hd__and2_0} -left 1 -right 1
 read_spef -corner ss $::env(ECO_SPEF)_max.spef
 read_spef -corner ff $::env(ECO_SPEF)_min.spef
+
+# Measuring, rerouting and checking each run in an openroad session of
+# their own
+proc run_session {log script env} {
+    set code 0
+    if {[catch {exec sh -c "$env openroad -no_init -exit $script > $log 2>&1"}]} {
+        set code 1
+        if {[lindex $::errorCode 0] eq "CHILDSTATUS"} {
+            set code [lindex $::errorCode 2]
+        }
+    }
+    return $code
+}
 
 set block [ord::get_db_block]
 unset_case_analysis [get_ports scan_en]
@@ -130,7 +137,123 @@ foreach net [clock_trunk_nets] {
     }
 }
 
-if {$hold >= 0.05e-9 && [llength $low_trunks] == 0} {
+# ----------------------------------------------------------------------------
+# Clock leaves over the typical-corner slew bound
+# ----------------------------------------------------------------------------
+# Sign-off bounds the slew at register clock pins at the typical corner
+# (150 ps). The round measures it on the input's nominal-RC extraction
+# (flow/clock_slew.tcl) and aims 10 ps under the bound, since its own
+# extraction need not equal sign-off's. A leaf net over that aim is split:
+# its sinks are halved across the longer side of their box, and the half
+# farther from the leaf's buffer moves to a new buffer of the same cell at
+# that half's centre, fed from the leaf buffer's own input net. Both halves
+# then drive about half the load and wire, at the same depth of the tree.
+set slew_aim 140
+proc measure_clock_slew {name odb spef} {
+    set code [run_session $::stage_dir/clock_slew_$name.log flow/clock_slew.tcl \
+        "SLEW_ODB=$odb SLEW_SPEF=$spef SLEW_LIMIT_PS=$::slew_aim SLEW_OUT=$::stage_dir/clock_slew_$name.txt"]
+    if {$code} {
+        error "eco hold: the clock slew measurement of $name failed, see $::stage_dir/clock_slew_$name.log"
+    }
+    puts "eco hold: [exec grep {^clock slew} $::stage_dir/clock_slew_$name.log]"
+    set nets {}
+    set in [open $::stage_dir/clock_slew_$name.txt]
+    foreach line [split [read $in] \n] {
+        if {[llength $line] == 3} {
+            lappend nets [lindex $line 0]
+        }
+    }
+    close $in
+    return $nets
+}
+
+proc term_location {term} {
+    lassign [$term getAvgXY] found x y
+    if {!$found} {
+        set box [[$term getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    return [list $x $y]
+}
+
+# Returns the new buffer and the three nets whose wires change: the leaf,
+# the new leaf and the net that feeds both buffers
+proc split_leaf {net_name} {
+    set block [ord::get_db_block]
+    set net [$block findNet $net_name]
+    set driver ""
+    set items {}
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+            set driver [$term getInst]
+        } elseif {[$term isInputSignal]} {
+            # Antenna diodes stay on the old net
+            set master [[$term getInst] getMaster]
+            if {[$master isSequential] || [$master isBlock]} {
+                lappend items [concat [list $term] [term_location $term]]
+            }
+        }
+    }
+    if {$driver eq "" || [llength $items] < 2} {
+        error "eco hold: clock net $net_name has no buffer or fewer than two sinks to split"
+    }
+    set input ""
+    set output ""
+    foreach term [$driver getITerms] {
+        if {[$term getSigType] in {POWER GROUND}} continue
+        if {[$term isInputSignal]} {
+            set input $term
+        } elseif {[$term isOutputSignal]} {
+            set output $term
+        }
+    }
+    set xs [lmap item $items {lindex $item 1}]
+    set ys [lmap item $items {lindex $item 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $items]
+    set half [expr {[llength $sorted] / 2}]
+    set halves [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+    lassign [term_location $output] driver_x driver_y
+    set centres {}
+    set distances {}
+    foreach group $halves {
+        set x [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / [llength $group]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / [llength $group]}]
+        lappend centres [list $x $y]
+        lappend distances [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    }
+    set far [expr {[lindex $distances 1] >= [lindex $distances 0] ? 1 : 0}]
+    set master [$driver getMaster]
+    set inst [odb::dbInst_create $block $master [$driver getName]_split]
+    set new_net [odb::dbNet_create $block ${net_name}_split]
+    $new_net setSigType CLOCK
+    set feed [$input getNet]
+    foreach term [$inst getITerms] {
+        if {[$term getSigType] in {POWER GROUND}} continue
+        if {[$term isInputSignal]} {
+            $term connect $feed
+        } elseif {[$term isOutputSignal]} {
+            $term connect $new_net
+        }
+    }
+    foreach item [lindex $halves $far] {
+        set term [lindex $item 0]
+        $term disconnect
+        $term connect $new_net
+    }
+    lassign [lindex $centres $far] x y
+    $inst setLocation [expr {int($x - [$master getWidth] / 2)}] [expr {int($y - [$master getHeight] / 2)}]
+    $inst setPlacementStatus PLACED
+    puts [format "eco hold: clock net %s split, %d of %d sinks to %s" $net_name \
+        [llength [lindex $halves $far]] [llength $items] [$inst getName]]
+    return [list $inst $net $new_net $feed]
+}
+
+set slow_leaves [measure_clock_slew input $::env(ECO_ODB) $::env(ECO_SPEF)_nom.spef]
+
+if {$hold >= 0.05e-9 && [llength $low_trunks] == 0 && [llength $slow_leaves] == 0} {
     write_db $stage_dir/eboli_prach.odb
     foreach rc {max min nom} {
         file copy -force $::env(ECO_SPEF)_$rc.spef $stage_dir/final_$rc.spef
@@ -153,6 +276,18 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental -allow_congestion -resistance_aware
+# The split leaves come before hold repair, so that it sees their sinks,
+# and after the router's start, so that it routes their nets again. Their
+# nets keep no parasitics until the reroute's extraction.
+set split_nets {}
+set split_cells {}
+foreach net_name $slow_leaves {
+    lassign [split_leaf $net_name] inst leaf new_leaf feed
+    lappend split_cells $inst
+    lappend split_nets $leaf $new_leaf $feed
+    $new_leaf setDoNotTouch 1
+    $inst setDoNotTouch 1
+}
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 0.05
 # Single-pin buffers where repair_timing stopped (RSZ-0064), up to three
@@ -192,6 +327,8 @@ foreach inst $changed {
         }
     }
 }
+# A split leaf's old net keeps wires to the sinks it lost
+lappend unrouted {*}$split_nets
 set unrouted [lsort -unique $unrouted]
 foreach net $unrouted {
     if {[$net getWire] ne "NULL"} {
@@ -214,6 +351,13 @@ foreach net [clock_tree_nets] {
         }
     }
 }
+# The nets that feed split leaves are trunk nets with a new route
+foreach net $split_nets {
+    if {[$net getName] ni [lmap trunk $low_trunks {$trunk getName}]
+            && $net in [clock_trunk_nets] && [trunk_low_guides $net] > 100 * $microns} {
+        lappend low_trunks $net
+    }
+}
 foreach net $low_trunks {
     lift_trunk_guides $net
     if {[$net getWire] ne "NULL"} {
@@ -224,16 +368,6 @@ puts "eco hold: [llength $low_trunks] clock trunk nets lifted to met3 and met4"
 write_db $stage_dir/unrouted.odb
 
 # Reroute and figures, each attempt in a session of its own, as in the ECO
-proc run_session {log script env} {
-    set code 0
-    if {[catch {exec sh -c "$env openroad -no_init -exit $script > $log 2>&1"}]} {
-        set code 1
-        if {[lindex $::errorCode 0] eq "CHILDSTATUS"} {
-            set code [lindex $::errorCode 2]
-        }
-    }
-    return $code
-}
 set attempt 0
 while 1 {
     incr attempt
@@ -253,6 +387,7 @@ if {[run_session $stage_dir/eco_check.log flow/eco_check.tcl \
     error "eco hold: the check of the rerouted database failed, see $stage_dir/eco_check.log"
 }
 puts "eco hold: [exec grep {^eco figures} $stage_dir/eco_check.log]"
+set slow_leaves [measure_clock_slew held $stage_dir/held.odb $stage_dir/held_nom.spef]
 file copy -force $stage_dir/held.odb $stage_dir/eboli_prach.odb
 foreach rc {max min nom} {
     file copy -force $stage_dir/held_$rc.spef $stage_dir/final_$rc.spef
