@@ -230,6 +230,9 @@ proc split_leaf {net_name} {
     set new_net [odb::dbNet_create $block ${net_name}_split]
     $new_net setSigType CLOCK
     set feed [$input getNet]
+    foreach held [list $net $feed] {
+        $held setDoNotTouch 0
+    }
     foreach term [$inst getITerms] {
         if {[$term getSigType] in {POWER GROUND}} continue
         if {[$term isInputSignal]} {
@@ -261,15 +264,6 @@ if {$hold >= 0.05e-9 && [llength $low_trunks] == 0 && [llength $slow_leaves] == 
     exit 0
 }
 
-# The clock trees stay as built and routed
-foreach net [clock_tree_nets] {
-    $net setDoNotTouch 1
-    foreach term [$net getITerms] {
-        if {[$term isOutputSignal]} {
-            [$term getInst] setDoNotTouch 1
-        }
-    }
-}
 set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [$inst getMaster]
@@ -285,8 +279,16 @@ foreach net_name $slow_leaves {
     lassign [split_leaf $net_name] inst leaf new_leaf feed
     lappend split_cells $inst
     lappend split_nets $leaf $new_leaf $feed
-    $new_leaf setDoNotTouch 1
-    $inst setDoNotTouch 1
+}
+
+# The clock trees stay as built and routed, the split leaves included
+foreach net [clock_tree_nets] {
+    $net setDoNotTouch 1
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+            [$term getInst] setDoNotTouch 1
+        }
+    }
 }
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 0.05
