@@ -190,7 +190,7 @@ $(BUILD)/eco_detour/key: $(BUILD)/eco/key FORCE
 # A last round of hold repair on the ECO's result (flow/eco_hold.tcl)
 eco-hold: $(BUILD)/eco_hold/key
 $(BUILD)/eco_hold/key: $(BUILD)/eco_detour/key FORCE
-	$(call stage,$@,flow/eco_hold.tcl flow/clock_slew.tcl flow/eco_lib.tcl flow/eco_route.tcl flow/eco_check.tcl flow/hold_links.tcl flow/extract.tcl flow/clock_nets.tcl flow/clock_rc.tcl flow/load.tcl $(SDC_FILES) \
+	$(call stage,$@,flow/eco_hold.tcl flow/clock_slew.tcl flow/clock_guides.tcl flow/eco_diodes.tcl flow/eco_trim.tcl flow/clock_balance.tcl scripts/clock_insertion.tcl flow/eco_lib.tcl flow/eco_route.tcl flow/eco_check.tcl flow/hold_links.tcl flow/extract.tcl flow/clock_nets.tcl flow/clock_rc.tcl flow/load.tcl $(SDC_FILES) \
 	    $(BUILD)/eco_detour/eboli_prach.odb,$(ROUTE_THREADS), \
 	    NUM_THREADS=$(ROUTE_THREADS) STAGE_DIR=$(BUILD)/eco_hold ECO_ODB=$(BUILD)/eco_detour/eboli_prach.odb ECO_SPEF=$(BUILD)/eco_detour/final \
 	    $(OPENROAD) flow/eco_hold.tcl > $(BUILD)/eco_hold/eco_hold.log 2>&1 \

@@ -3,23 +3,20 @@
 # ----------------------------------------------------------------------------
 # The ECO's rounds repair hold before their reroute, and each reroute moves
 # some clock and data nets again. This round repairs hold alone, on the
-# input's extracted parasitics, with the clock trees held and no antenna
-# repair, so that only the nets of new or changed cells are rerouted. The
-# flow loads the slow and fast corners only, and the typical corner's hold
-# can lie a little below the fast one's, so the margin is 0.05 ns.
+# input's extracted parasitics, with the clock trees held, so that only the
+# nets of new or changed cells are rerouted. The flow loads the slow and
+# fast corners only, and the typical corner's hold can lie a little below
+# the fast one's, so the margin is 0.05 ns.
 #
-# The round also mends two things in the clock trees:
+# The round also mends the clock trees where the ECO left them off target:
+# - a clock whose mean insertion at ss lies more than 0.1 ns off its target
+#   is trimmed and rerouted first (flow/eco_trim.tcl);
 # - clock leaves whose register pins break the typical-corner slew bound
-#   are split in two (below);
+#   are split in two;
 # - clock trunk nets that earlier reroutes left on met1 and met2 (more than
-#   100 um of their guides) are lifted. OpenROAD's incremental global
-#   router gives such nets met1 and met2 despite set_routing_layers -clock
-#   met3-met4. Their guides are rewritten: each met1 or met2 wire guide
-#   longer than two global routing cells moves to met3 or met4 (the same
-#   direction) and keeps one cell at each end on its old layer, and every
-#   pin cell and shorter piece gets met1 and via guides up to met4, so that
-#   the pins stay reached; the detailed router then draws the nets in the
-#   new guides.
+#   100 um of their guides) are lifted (flow/clock_guides.tcl).
+# After the reroute, every gate pin that breaks an antenna ratio gets a
+# diode (flow/eco_diodes.tcl), and the nets of the diodes are rerouted.
 #
 # Inputs (environment): ECO_ODB, the ECO's database; ECO_SPEF, the stem of
 # its extracted parasitics. The stage writes eboli_prach.odb and
@@ -27,22 +24,6 @@
 
 source flow/load.tcl
 set stage_dir $::env(STAGE_DIR)
-
-read_db $::env(ECO_ODB)
-set ::clock_tree_built 1
-read_mode_sdc func
-source $platform/setRC.tcl
-source flow/clock_nets.tcl
-source flow/clock_rc.tcl
-source flow/eco_lib.tcl
-source flow/hold_links.tcl
-set_dont_use {*lpflow* *probe* sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal*}
-set_routing_layers -signal met1-met4 -clock met3-met4
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-# o21ai_0 beside and2_0 broke npc.2 in a trial GDS (10 places)
-set_placement_padding -masters {sky130_fd_sc_hd__o21ai_0 sky130_fd_sc_hd__and2_0} -left 1 -right 1
-read_spef -corner ss $::env(ECO_SPEF)_max.spef
-read_spef -corner ff $::env(ECO_SPEF)_min.spef
 
 # Measuring, rerouting and checking each run in an openroad session of
 # their own
@@ -57,6 +38,95 @@ proc run_session {log script env} {
     return $code
 }
 
+# Each attempt runs in a session of its own, as in the ECO
+proc reroute {name input check} {
+    set attempt 0
+    while 1 {
+        incr attempt
+        set log $::stage_dir/eco_route_${name}_$attempt.log
+        set code [run_session $log flow/eco_route.tcl "ECO_IN=$input ECO_OUT=$::stage_dir/rerouted.odb"]
+        puts "eco hold: reroute $name, attempt $attempt ended with code $code"
+        if {$code == 0} {
+            break
+        }
+        if {$code != 2 || $attempt >= 6} {
+            error "eco hold: reroute $name, attempt $attempt failed, see $log"
+        }
+    }
+    set log $::stage_dir/eco_check_$name.log
+    if {[run_session $log flow/eco_check.tcl "ECO_ROUTED=$::stage_dir/rerouted.odb ECO_NAME=$check"]} {
+        error "eco hold: the check of the rerouted database failed, see $log"
+    }
+    set figures [exec grep {^eco figures} $log]
+    puts "eco hold: $figures"
+    if {![regexp {antenna nets (\d+)} $figures -> antennas]} {
+        error "eco hold: no antenna figure in $log"
+    }
+    return $antennas
+}
+
+# ----------------------------------------------------------------------------
+# Clock insertion off target
+# ----------------------------------------------------------------------------
+# Each clock's mean insertion at ss is measured on the input's extraction
+# (scripts/clock_insertion.tcl) against the targets of the specification.
+# The trees are aimed at them on estimates, and routing and the ECO's
+# reroutes lengthen them. A clock more than 0.1 ns off its target is
+# trimmed (flow/eco_trim.tcl) and rerouted, and the round goes on from the
+# trimmed database, so that hold repair sees the new trees.
+proc measure_insertion {name odb spef} {
+    set log $::stage_dir/insertion_$name.log
+    run_session $log scripts/clock_insertion.tcl "INSERTION_ODB=$odb INSERTION_SPEF=$spef"
+    set figures {}
+    foreach clock {core_clk smp_clk fh_clk pclk} {
+        if {[catch {exec grep "^insertion $clock *ss " $log} line]
+                || ![regexp {mean\s+(\S+) \(target\s+(\S+)\)} $line -> mean target]} {
+            error "eco hold: no slow-corner insertion of $clock in $log"
+        }
+        puts "eco hold: $line"
+        lappend figures $clock $mean $target
+    }
+    return $figures
+}
+
+set input_odb $::env(ECO_ODB)
+set input_spef $::env(ECO_SPEF)
+set trim_targets {}
+foreach {clock mean target} [measure_insertion input $input_odb $input_spef] {
+    if {abs($mean - $target) > 0.1} {
+        lappend trim_targets $clock $target
+    }
+}
+if {[llength $trim_targets]} {
+    set log $stage_dir/eco_trim.log
+    if {[run_session $log flow/eco_trim.tcl "ECO_IN=$input_odb ECO_SPEF=$input_spef\
+            ECO_OUT=$stage_dir/trim_unrouted.odb TRIM_TARGETS='$trim_targets'"]} {
+        error "eco hold: the clock trim failed, see $log"
+    }
+    puts [join [lsearch -all -inline -regexp [split [exec cat $log] \n] {^(eco trim|clock balance)}] \n]
+    reroute trim $stage_dir/trim_unrouted.odb trimmed
+    set input_odb $stage_dir/trimmed.odb
+    set input_spef $stage_dir/trimmed
+    measure_insertion trimmed $input_odb $input_spef
+}
+
+read_db $input_odb
+set ::clock_tree_built 1
+read_mode_sdc func
+source $platform/setRC.tcl
+source flow/clock_nets.tcl
+source flow/clock_rc.tcl
+source flow/clock_guides.tcl
+source flow/eco_lib.tcl
+source flow/hold_links.tcl
+set_dont_use {*lpflow* *probe* sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal*}
+set_routing_layers -signal met1-met4 -clock met3-met4
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+# o21ai_0 beside and2_0 broke npc.2 in a trial GDS (10 places)
+set_placement_padding -masters {sky130_fd_sc_hd__o21ai_0 sky130_fd_sc_hd__and2_0} -left 1 -right 1
+read_spef -corner ss ${input_spef}_max.spef
+read_spef -corner ff ${input_spef}_min.spef
+
 set block [ord::get_db_block]
 unset_case_analysis [get_ports scan_en]
 set hold [sta::worst_slack_cmd min]
@@ -66,66 +136,6 @@ puts [format "eco hold: hold %.3f ns before the round" [expr {$hold * 1e9}]]
 # ----------------------------------------------------------------------------
 # Clock trunk nets on met1 and met2
 # ----------------------------------------------------------------------------
-# Wire guides of a net on met1 and met2, in database units
-proc trunk_low_guides {net} {
-    set length 0
-    foreach guide [$net getGuides] {
-        set layer [[$guide getLayer] getName]
-        if {$layer in {met1 met2} && $layer eq [[$guide getViaLayer] getName]} {
-            set box [$guide getBox]
-            incr length [expr {max([$box dx], [$box dy])}]
-        }
-    }
-    return $length
-}
-proc lift_trunk_guides {net} {
-    set tech [ord::get_db_tech]
-    set guides [$net getGuides]
-    set gcell {}
-    foreach guide $guides {
-        set box [$guide getBox]
-        lappend gcell [expr {min([$box dx], [$box dy])}]
-    }
-    set gcell [tcl::mathfunc::min {*}$gcell]
-    set stack {{met1 met2} {met2 met3} {met3 met4}}
-    set adds {}
-    foreach guide $guides {
-        set layer [[$guide getLayer] getName]
-        if {$layer ni {li1 met1 met2}} continue
-        set box [$guide getBox]
-        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
-        if {$layer ne "li1" && $layer eq [[$guide getViaLayer] getName]
-                && max([$box dx], [$box dy]) > 2 * $gcell} {
-            set up [dict get {met1 met3 met2 met4} $layer]
-            lappend adds [list $up $up $x0 $y0 $x1 $y1]
-            # Each end keeps one cell on the old layer with vias up to met4
-            if {[$box dx] > [$box dy]} {
-                set ends [list [list $x0 $y0 [expr {$x0 + $gcell}] $y1] [list [expr {$x1 - $gcell}] $y0 $x1 $y1]]
-            } else {
-                set ends [list [list $x0 $y0 $x1 [expr {$y0 + $gcell}]] [list $x0 [expr {$y1 - $gcell}] $x1 $y1]]
-            }
-            foreach end $ends {
-                lappend adds [list $layer $layer {*}$end]
-                foreach pair $stack {
-                    lappend adds [list {*}$pair {*}$end]
-                }
-            }
-            odb::dbGuide_destroy $guide
-        } else {
-            # A pin's cell, or a short piece: met1 and vias up to met4, so
-            # that a pin under a lifted guide stays reached
-            lappend adds [list met1 met1 $x0 $y0 $x1 $y1]
-            foreach pair $stack {
-                lappend adds [list {*}$pair $x0 $y0 $x1 $y1]
-            }
-        }
-    }
-    foreach add [lsort -unique $adds] {
-        lassign $add layer via x0 y0 x1 y1
-        odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via] \
-            [odb::Rect lifted $x0 $y0 $x1 $y1] 0
-    }
-}
 set microns [$block getDbUnitsPerMicron]
 set low_trunks {}
 foreach net [clock_trunk_nets] {
@@ -254,12 +264,12 @@ proc split_leaf {net_name} {
     return [list $inst $net $new_net $feed]
 }
 
-set slow_leaves [measure_clock_slew input $::env(ECO_ODB) $::env(ECO_SPEF)_nom.spef]
+set slow_leaves [measure_clock_slew input $input_odb ${input_spef}_nom.spef]
 
 if {$hold >= 0.05e-9 && [llength $low_trunks] == 0 && [llength $slow_leaves] == 0} {
     write_db $stage_dir/eboli_prach.odb
     foreach rc {max min nom} {
-        file copy -force $::env(ECO_SPEF)_$rc.spef $stage_dir/final_$rc.spef
+        file copy -force ${input_spef}_$rc.spef $stage_dir/final_$rc.spef
     }
     exit 0
 }
@@ -369,26 +379,24 @@ foreach net $low_trunks {
 puts "eco hold: [llength $low_trunks] clock trunk nets lifted to met3 and met4"
 write_db $stage_dir/unrouted.odb
 
-# Reroute and figures, each attempt in a session of its own, as in the ECO
-set attempt 0
-while 1 {
-    incr attempt
-    set log $stage_dir/eco_route_$attempt.log
-    set code [run_session $log flow/eco_route.tcl \
-        "ECO_IN=$stage_dir/unrouted.odb ECO_OUT=$stage_dir/rerouted.odb"]
-    puts "eco hold: reroute attempt $attempt ended with code $code"
-    if {$code == 0} {
-        break
+# ----------------------------------------------------------------------------
+# Reroute, figures and antenna diodes
+# ----------------------------------------------------------------------------
+set antennas [reroute hold $stage_dir/unrouted.odb held]
+
+# The reroute draws lifted trunk nets anew on met3 and met4, where a long
+# piece can break the side-area ratio at a gate. Every gate pin over a
+# ratio gets a diode and its net is rerouted, in up to two passes.
+for {set pass 1} {$pass <= 2 && $antennas > 0} {incr pass} {
+    set log $stage_dir/eco_diodes_$pass.log
+    if {[run_session $log flow/eco_diodes.tcl \
+            "ECO_IN=$stage_dir/held.odb ECO_OUT=$stage_dir/diodes_$pass.odb DIODE_TAG=hold$pass"]} {
+        error "eco hold: diode pass $pass failed, see $log"
     }
-    if {$code != 2 || $attempt >= 6} {
-        error "eco hold: reroute attempt $attempt failed, see $log"
-    }
+    puts "eco hold: [exec grep {^eco diodes: .* diodes on} $log]"
+    set antennas [reroute diodes_$pass $stage_dir/diodes_$pass.odb held]
 }
-if {[run_session $stage_dir/eco_check.log flow/eco_check.tcl \
-        "ECO_ROUTED=$stage_dir/rerouted.odb ECO_NAME=held"]} {
-    error "eco hold: the check of the rerouted database failed, see $stage_dir/eco_check.log"
-}
-puts "eco hold: [exec grep {^eco figures} $stage_dir/eco_check.log]"
+
 set slow_leaves [measure_clock_slew held $stage_dir/held.odb $stage_dir/held_nom.spef]
 file copy -force $stage_dir/held.odb $stage_dir/eboli_prach.odb
 foreach rc {max min nom} {
