@@ -12,12 +12,10 @@ Eboli-PRACH integration notes
 
 Eboli-PRACH is one flat hard block, top module ``eboli_prach``, in sky130hd
 with ten ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros and a core clock of
-83.33 MHz. The block is not signed off. Its latest sign-off, run P40,
-left three checks open (slack, antenna and electrical), and section 9
-lists what is open. P40 carries two repairs inside the block, to the
-compensation FIR and to the FIFO reset handshake, which change no port,
-register or budget. The figures below are P40's unless a run is named.
-The hand-off views were written from P40's final database by ``make
+83.33 MHz. The block is not signed off. Its latest sign-off, run P46 on
+the RTL of commit aee4c64, left one check open (electrical), and section
+9 lists what is open. The figures below are P46's unless a run is named.
+The hand-off views were written from P46's final database by ``make
 views``. They are the GDS,
 the LEF abstract, Liberty at ss, tt and ff, the final and scan-inserted
 netlists, SPEF at the maximum, minimum and nominal RC corners and the
@@ -41,9 +39,8 @@ The die is 3,520.84 by 2,355.52 um (8,293,409 um2). It holds a core of
 3,500.60 by 2,333.76 um whose south-west corner lies at (10.12, 10.88) um
 in the die. The outline was frozen at RTL freeze, and the die area is one of
 the block's locked goals. Utilization was 46% at placement
-(P18) and is 49.2% on the final database, which adds the clock trees,
-repair buffers, hold buffers, 19 port buffers and the antenna diodes
-(P40). The SRAM positions are given in
+(P18) and is 49.0% on the final database, which adds the clock trees,
+repair buffers, hold buffers, port buffers and the antenna diodes. The SRAM positions are given in
 the block specification, section 11.2.
 
 Signals and clocks are routed on met1 to met4. The block draws nothing on
@@ -123,19 +120,19 @@ invalidates the analysis.
 The block's limit is a static drop of 3% of the supply on each rail,
 counting 5 mW for each SRAM, measured from the crossings above. The chip's
 own drop to the crossings adds to it and must be budgeted at chip level.
-The table gives P40's result.
+The table gives P46's result.
 
 .. table:: Static IR drop
 
    ======= ========= ===================================== =====================
    Rail    Limit     Worst drop                            Run
    ======= ========= ===================================== =====================
-   vccd1   3%        31.1 mV, 1.73% (estimate)             P40 sign-off
-   vssd1   3%        6.47 mV, 0.36% (estimate)             P40 sign-off
+   vccd1   3%        31.2 mV, 1.73% (estimate)             P46 sign-off
+   vssd1   3%        7.15 mV, 0.40% (estimate)             P46 sign-off
    ======= ========= ===================================== =====================
 
-The analysis is made at the power of the workload run, which P40's power
-check gave as 196.0 mW in the functional mode. The SRAMs count 5 mW each,
+The analysis is made at the power of the workload run, which P46's power
+check gave as 193.9 mW in the functional mode. The SRAMs count 5 mW each,
 so both figures are estimates.
 
 4 Clocks
@@ -148,44 +145,42 @@ Each clock enters on the edge of its interface and has its own tree. The
 insertion delay is the mean latency from the clock pin to the sinks at the
 slow corner, held within 0.2 ns of its target. The skew window is the
 spread from the earliest to the latest sink. The table gives the
-insertion and window targets, and the figures measured on P40's final
+insertion and window targets, and the figures measured on P46's final
 database with extracted parasitics at ss.
 
 .. table:: Clock entry and insertion
 
    ========= ================= =========== ========== ========= ======== ============= ==========
-   Clock     Pin               Period (ns) Shift (ns) Insertion Window   P40           P40 window
+   Clock     Pin               Period (ns) Shift (ns) Insertion Window   P46           P46 window
                                                                          insertion
    ========= ================= =========== ========== ========= ======== ============= ==========
-   core_clk  south-west corner 12.000      40.000     4.0 ns    0.6 ns   4.104 ns      1.339 ns,
+   core_clk  south-west corner 12.000      40.000     4.0 ns    0.6 ns   3.902 ns      0.652 ns,
                                                                                        missed
-   smp_clk   west, mid-height  16.276      40.000     3.0 ns    0.5 ns   3.011 ns      0.433 ns
-   fh_clk    east, mid-height  20.000      40.000     3.0 ns    0.5 ns   3.007 ns      0.110 ns
-   pclk      south             40.000      40.000     3.0 ns    0.5 ns   2.963 ns      0.169 ns
+   smp_clk   west, mid-height  16.276      40.000     3.0 ns    0.5 ns   2.996 ns      0.281 ns
+   fh_clk    east, mid-height  20.000      40.000     3.0 ns    0.5 ns   2.941 ns      0.210 ns
+   pclk      south             40.000      40.000     3.0 ns    0.5 ns   3.072 ns      0.308 ns
    ========= ================= =========== ========== ========= ======== ============= ==========
 
-One target is missed on P40, the core tree's window: 1.339 ns (3.709 to
-5.048 ns over 7,691 sinks). Global routing's balance of the trees left
-three groups in the engine channel 1.0 to 1.6 ns late on its estimates,
-behind spoke nets that detour round the lower working banks, with no
-delay cell to take out. At ff the core window is 0.472 ns. The core
+One target is missed, the core tree's window: 0.652 ns (3.617 to
+4.269 ns over 7,706 sinks). At ff the core window is 0.220 ns. The core
 sinks include the clock pins of the ten SRAMs, so the core figures are
-estimates. The sign-off's port skew check of every clock passes on P40
-(core_clk 0.363 ns against 0.5 ns at ss).
+estimates. The sign-off's port skew check of every clock passes (core_clk
+0.283 ns against 0.5 ns at ss).
 
 The core target of 4.0 ns balances the block with its neighbours on the
 same clock generator. The core tree hangs from the root gate, and delay
 cells between the core_clk pin and the gate aim its mean at 3.96 ns,
 stopping within one clkbuf_2 (0.19 ns) of it because detailed placement
-later adds 0.04 to 0.06 ns. P18's tree stage reached 3.921 ns. The other
-trees add delay cells at their roots to reach 3.0 ns, and a clkbuf_16 sits
-at a clock pin whose tree root is more than 300 um away.
+later adds 0.04 to 0.06 ns. The other trees add delay cells at their
+roots to reach 3.0 ns, and a clkbuf_16 sits at a clock pin whose tree
+root is more than 300 um away. After the ECO, the last repair round
+trims any tree whose mean lies more than 0.1 ns off its target.
 
 Port budgets count from the mean clock arrival at the block's registers,
 which is the pin edge plus the insertion delay. A chip register whose clock
 arrives at the same moment therefore sees the budgets of section 7
 unchanged. The handed-off constraints refer each budget to a register clock
-pin at the mean arrival of P40's layout. The four clocks are asynchronous
+pin at the mean arrival of P46's layout. The four clocks are asynchronous
 to each other, and the block synchronizes every crossing itself.
 
 4.2 Root clock gate
@@ -206,19 +201,19 @@ table below gives how each property of the gate is shown.
    ============================= ================================================
    Property                      How it is shown
    ============================= ================================================
-   stop and restart within four  The clock stop simulation passes on P40's final
+   stop and restart within four  The clock stop simulation passes on P46's final
    cycles                        netlist (limit 4 cycles), with a start 4
                                  cycles and a stop 3 cycles after each of its
                                  36 requests.
    no truncated pulse            The same simulation checks that each gated
                                  pulse has the full 6.000 ns high time of
-                                 core_clk (2,149 pulses on P40). On the layout
+                                 core_clk (2,149 pulses on P46). On the layout
                                  it rests on the clock gating check of the
                                  gate's GATE pin against its clock, from
-                                 gate_enable: setup slack 6.006 ns and hold
-                                 slack 4.811 ns at ss, 9.646 ns and 1.700 ns
+                                 gate_enable: setup slack 6.030 ns and hold
+                                 slack 4.780 ns at ss, 9.658 ns and 1.690 ns
                                  at ff, with the sign-off's constraints and
-                                 P40's extracted parasitics (a report of that
+                                 P46's extracted parasitics (a report of that
                                  one pin at each corner, not a sign-off run).
    ============================= ================================================
 
@@ -301,15 +296,15 @@ The block has 16 scan chains of mux-D flops with asynchronous reset. Each
 chain stays inside one clock domain, so no lockup latch is needed, and no
 chain ends on a synchronizer's first stage. Chains are stitched by location
 after placement and start and end at the south edge. Chain n runs from
-``scan_in[n]`` to ``scan_out[n]``. The table gives the chains as P40's
-scan stage stitched them.
+``scan_in[n]`` to ``scan_out[n]``. The table gives the chains as the scan
+stage of P46's layout stitched them.
 
 .. table:: Scan chains
 
    ======== ========== ========== ============== ================
    Chains   Domain     Clock      Domain flops   Flops per chain
    ======== ========== ========== ============== ================
-   0 to 6   core       core_clk   7,671          1,095 or 1,096
+   0 to 6   core       core_clk   7,686          1,098
    7 to 13  sample     smp_clk    7,585          1,083 or 1,084
    14       fronthaul  fh_clk     75             75
    15       register   pclk       230            230
@@ -319,7 +314,7 @@ In shift mode ``test_mode`` and ``scan_en`` are 1 and all four clocks run
 at 25 MHz (40 ns) from the tester. ``test_mode`` holds every reset off,
 whatever the soft-reset flops shift, and ``scan_en`` opens the root clock
 gate. In functional mode both pins must be tied to 0. The scan shift
-simulation passes through every chain on P40's final netlist. The SRAMs
+simulation passes through every chain on P46's final netlist. The SRAMs
 are not on the chains and have no built-in test.
 
 7 Port budgets
@@ -359,34 +354,33 @@ input driving cell, the output load and the 5% derates, so the chip's own
 drivers, loads and derates apply to their arcs. ``make views`` compares
 each view with the block's flat timing at its corner on one port of each
 kind and fails when a figure differs by more than 0.01 ns (0.2 fF for
-capacitance). The table gives that comparison on P40's final views, each
+capacitance). The table gives that comparison on P46's final views, each
 corner measured in a session of its own. None of these paths crosses an
 SRAM, and every figure is within the tolerance.
 
-.. table:: Liberty views against flat timing, P40 (ns, pF)
+.. table:: Liberty views against flat timing, P46 (ns, pF)
 
    ============== ================ ========= ========= ========= ==========
    Port           Figure           ss        tt        ff        Largest
                                                                  difference
    ============== ================ ========= ========= ========= ==========
-   iq_data[0]     setup            -2.0219   -1.2038   -0.8312   0.0000
-   iq_data[0]     hold             2.2937    1.3173    0.9047    0.0000
-   bin_ready      setup            2.0923    0.9619    0.5463    0.0000
-   bin_ready      hold             1.2424    0.8127    0.5585    0.0000
-   bin_data[0]    clock to output  5.2804    2.8540    1.8633    0.0000
-   apb_addr[2]    setup            9.0406    4.6135    2.8220    0.0000
-   apb_addr[2]    hold             1.2790    0.7836    0.5314    0.0000
-   apb_rdata[0]   clock to output  4.6022    2.4781    1.6152    0.0000
-   core_clk       capacitance      0.0127    0.0126    0.0123    0.0000
-   smp_clk        capacitance      0.0038    0.0037    0.0037    0.0000
-   fh_clk         capacitance      0.0046    0.0045    0.0043    0.0000
-   pclk           capacitance      0.0040    0.0039    0.0039    0.0000
+   iq_data[0]     setup            -2.2259   -1.3342   -0.9146   0.0000
+   iq_data[0]     hold             2.5359    1.4799    1.0072    0.0000
+   bin_ready      setup            2.8661    1.3445    0.8062    0.0000
+   bin_ready      hold             1.1121    0.7700    0.5458    0.0000
+   bin_data[0]    clock to output  5.2015    2.8179    1.8388    0.0000
+   apb_addr[2]    setup            8.2816    4.2400    2.4596    0.0000
+   apb_addr[2]    hold             0.3081    0.3309    0.2491    0.0000
+   apb_rdata[0]   clock to output  4.6076    2.5227    1.6374    0.0000
+   core_clk       capacitance      0.0125    0.0125    0.0122    0.0000
+   smp_clk        capacitance      0.0039    0.0038    0.0037    0.0000
+   fh_clk         capacitance      0.0042    0.0041    0.0040    0.0000
+   pclk           capacitance      0.0091    0.0090    0.0090    0.0000
    ============== ================ ========= ========= ========= ==========
 
-Every signal port of P40 has a buffer at its pin. The ECO put a buf_4 at
-the 19 that met logic directly on P40's routed database (15 iq_data bits,
-iq_ant, scan_en, scan_in[0] and scan_out[0]); the clock ports lead to
-their trees' root cells.
+Every signal port has a buffer at its pin. The ECO put a buf_4 at the 22
+that met logic directly on the routed database, and the clock ports lead
+to their trees' root cells.
 
 The figures are the flat timing's. A view written with the output load
 in place counted the 10 fF twice in its clock-to-output tables (0.10 ns
@@ -405,23 +399,20 @@ the ports in section 9.
 ============
 
 The block is not signed off, and the items below are open in its sign-off
-configuration. Each gives its figure and the run that made it. Hold at
-every corner, routing, DRC, LVS, the grid, IR drop, power and every
-clock's port skew pass on P40.
+configuration. Each gives its figure and the run that made it. Setup,
+recovery and hold at every corner, antenna, routing, DRC, LVS, the grid,
+IR drop, power and every clock's port skew pass on P46.
 
 .. table:: Open items
 
    ================= ======================================================= ==============
    Item              Figure                                                  Run
    ================= ======================================================= ==============
-   slack             setup -0.521 ns in func at ss on 6 endpoints of capture P40 sign-off
-                     bank 1's request logic, behind a repeater placed by the
-                     die's south edge on a detoured route
-   antenna           3 nets, worst 1259.72 against 400 on met3               P40 sign-off
-   electrical        slew over on 61 pins at ss (worst 9.346 ns against      P40 sign-off
-                     1.5), capacitance over on 4 pins at ss
-   core_clk tree     window 1.339 ns against 0.6 ns at ss (mean 4.104 ns,    P40 final
+   electrical        slew over on 14 pins at ss (worst 2.178 ns against      P46 sign-off
+                     1.5), capacitance over on 1 pin at ss (202.3 fF
+                     against 198.7)
+   core_clk tree     window 0.652 ns against 0.6 ns at ss (mean 3.902 ns,    P46 final
                      within 0.2 ns of 4.0)                                   database
-   mutants           three survivors, none visible at the ports, both bars   P40 sign-off
+   mutants           three survivors, none visible at the ports, both bars   P46 sign-off
                      met
    ================= ======================================================= ==============
